@@ -1,0 +1,138 @@
+.. ===========================================================================
+.. design_review.rst : Ozona-BPS plan review findings
+.. ===========================================================================
+
+=========================
+Ozona-BPS design review
+=========================
+
+This table records the review of the plan against the requirements, made
+before design work by working concrete cases through the plan (operation,
+limits, errors, resets, and the area, timing, clock and power budgets). R1
+to R10 come from the first reading and S1 and S2 from a second one.
+
+1 Findings
+==========
+
+Each finding is listed below with its failing case, its severity, the fix
+now in the Ozona-BPS specification, and the testbench run or script that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - For every selection, the tag, i, j, exponent and metric need
+       16 + 5 + 5 + 4 + 35 = 65 bits before a type field, and ``rsp_data``
+       has 64.
+     - high
+     - A selection is two words, each with a type field, and one egress
+       entry holds both.
+     - test=backpressure, test=egress
+   * - R2
+     - At s = 0 with I = Q = -32768, a power and the real part of a
+       correlation reach 2^31 and wrap to -2^31 in 32 bits. The rounding
+       constant 2^(s-1) is not defined at s = 0.
+     - high
+     - Parts travel at 33 bits and are added at 34 bits before saturation,
+       nothing is added at s = 0, and a first vector adds to zero through
+       the same adder.
+     - test=saturation
+   * - R3
+     - A shift written while a later user's vectors wait in the input
+       buffer is applied to them, because the accumulator samples the
+       register only when a vector reaches it.
+     - high
+     - Shift and noise term are captured when a first-vector header is
+       accepted, and travel with each vector in a 16-entry side queue.
+     - test=config
+   * - R4
+     - With n = 2^20 and e = 0, saturating n >> e to 16 bits moves the
+       selection from pair (0, 1) to (0, 2). The crossover is at
+       n = 118,435.
+     - high
+     - The noise register is 16 bits wide, so n >> e always fits and the
+       metric stays exact.
+     - test=exponent
+   * - R5
+     - With all but one egress entry full and ``rsp_ready`` low, a search
+       starts on the last free entry, and a configuration read then takes
+       it, so the selection has nowhere to go.
+     - medium
+     - A search takes its egress entry as it starts, so it never waits
+       once started.
+     - test=egress
+   * - R6
+     - ``rst_n`` is sampled low at edge E0 and the logic resets at E1, but
+       ``srs_ready`` and ``rsp_valid`` stay high between them, so logic in
+       reset accepts a transfer. A direct gate from the pin has 61 ps to
+       cross the die.
+     - medium
+     - The handshakes are gated by the same registered reset as the logic
+       behind them, and the one-cycle lag is specified.
+     - test=reset
+   * - R7
+     - One copy per lane of the exponent or the pair select still drives
+       34 to 256 loads, against the limit of 24 on search-pipeline
+       registers.
+     - medium
+     - One-hot row and column selects in each lane (16 loads a bit) and
+       two exponent copies per lane, listed as planned clones.
+     - register fanout and clone list (not yet run)
+   * - R8
+     - One clock gate per enable group with its own trunk gives 84 ps of
+       skew at 72 gates on this kit, over the 80 ps limit.
+     - medium
+     - Coarse gating (tens of gates), every gated net given to the tree
+       builder, and the SRAM clock pins counted in the skew.
+     - clock insertion and skew (not yet run)
+   * - R9
+     - With the south SRAMs in R0 and MY, their read data sits at the
+       die's south edge, 34.5 um from the central band, adding 15 to
+       27 ps to the normalize stage.
+     - medium
+     - South row in R180 and MX, so every read-data field faces the
+       central band.
+     - floorplan check
+   * - R10
+     - A stage with two 35-bit compares (about 400 ps) beside a multiplier
+       tree stage (about 800 ps) differs by about 400 ps of slack, against
+       the 133 ps window.
+     - medium
+     - Lane compare and running best merged into one stage, and the stages
+       re-cut from the first placed timing until their depths match.
+     - per-stage slack table (not yet run)
+   * - S1
+     - A configuration read and a search both claim the last output-queue
+       entry. The read did not count against the free entries until its
+       response arrived, so the search's selection has nowhere to go.
+     - high
+     - One credit count at the egress. A read and a search each take a
+       credit when they start, a search wins a tie in the same cycle, and
+       a credit returns when its entry drains.
+     - test=egress, and the credit rules of the Ozona-BPS port interface,
+       section 4.4
+   * - S2
+     - Insertion delay had only an upper limit, so ports signed off
+       against this block's mean clock could fail against a neighbour
+       whose mean differs (for example 230 ps here and 340 ps in the
+       estimator).
+     - medium
+     - An agreed mean insertion of 300 ps with a 25 ps tolerance added to
+       every port budget, checked at both limits at every corner.
+     - SDC port budgets, clock insertion and skew (not yet run)
+
+2 Status
+========
+
+The testbench runs and the floorplan check run in CI on every landing. The
+register fanout and clone list, the clock insertion and skew script and the
+per-stage slack table need a placed or routed database, and none of them
+has been run yet. Until they pass, the matching targets stand in the list
+of open sign-off items.

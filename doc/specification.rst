@@ -1,0 +1,547 @@
+.. ===========================================================================
+.. specification.rst : Ozona-BPS design specification
+.. ===========================================================================
+
+=========================
+Ozona-BPS specification
+=========================
+
+Ozona-BPS is the beam-pair selector for two-layer users in a 64T64R
+massive-MIMO radio unit. For each uplink user it accumulates the 32 x 32
+Hermitian covariance of the beam-domain SRS estimates, normalizes it to a
+block exponent, and searches the 496 beam pairs for the one that maximizes
+(n + p_i)(n + p_j) - \|c_ij\|^2, the determinant of the user's 2 x 2 beam
+covariance with noise loading. The block is a flat hard macro on ASAP7,
+clocked at 1.125 GHz, with five SRAMs and about 50,000 standard cells. One
+instance serves one 100 MHz carrier.
+
+Ports, packets, registers, response words and the arithmetic seen at the
+ports are given in the Ozona-BPS port interface. This document gives the
+design behind them.
+
+1 Function and data flow
+========================
+
+Data flows from the west edge to the east edge. The front end parses the
+128-bit input stream. It writes each data beat of a vector packet into the
+input buffer as two 64-bit words, and executes configuration packets on the
+registers of the Ozona-BPS port interface, section 3. When a user's
+first-vector header is accepted, the front end captures ``SHIFT`` and
+``NOISE``. Each committed vector then pushes its tag, flags, shift and noise
+term into a 16-entry side queue beside the input buffer, one entry per
+buffered vector. The accumulator takes these values from the queue together
+with the vector, so a register write acts in stream order however many
+vectors are waiting.
+
+The accumulator has two vector registers, so the next vector is loaded from
+the input buffer while the current one is processed. It performs one
+complex multiply a cycle, scales each product by the user's shift and adds
+it into the user's context with a saturating read-modify-write. There are
+two contexts, each a pair of 64x256 SRAMs, so one user accumulates while the
+previous one is searched.
+
+When a user's last vector has been written back, its context is closed and
+passed to the search. The search reads the four power words, the normalizer
+forms the block exponent e, the scaled powers and the scaled noise term, and
+the correlation words are then read, one word of four pairs a cycle at four
+lanes. Each lane computes one metric a cycle, and a running maximum keeps
+the best pair. At the end of the search the selection is pushed to the
+egress queue as one entry, and the context is released to the accumulator.
+
+A search starts only when its context is closed, its last write has reached
+the SRAM, and the egress has a credit, which the search takes as it starts.
+Configuration reads draw on the same credit count (Ozona-BPS port interface,
+section 4.4), so a search that has started never waits for the egress.
+
+2 Units
+=======
+
+The units are listed below from west to east. The cell counts are planning
+estimates at LANES = 4, and add up to 50,000.
+
+=================  ======================  =====================================================================  ============
+Unit               Module                  Function                                                               Cells (plan)
+=================  ======================  =====================================================================  ============
+Top                ``bps``                 reset register, unit instances                                         few
+Front end          ``bps_ingress``         packet parsing, registers, input-buffer writes, side-queue push        3,000
+Input buffer       ``bps_input_buffer``    one fakeram_256x64 for 16 vectors, 16-entry side queue                 1,000
+Accumulator        ``bps_accumulator``     vector registers, complex multiply, shift and round, saturating add    12,000
+Context store      ``bps_context_store``   two contexts of two fakeram7_64x256, port steering, read-data regs     3,000
+Normalizer         ``bps_normalizer``      block exponent, scaled powers, scaled noise term                       2,000
+Search control     ``bps_search``          pair sequencing, 32 power registers, lane feed, running best           6,000
+Search lane        ``bps_search_lane``     one metric a cycle, LANES copies                                       5,500 each
+Egress             ``bps_egress``          four-entry output queue, credit count, response words                  1,000
+Wrappers           ``bps_ram_256x64``,     SRAM and clock-gate cell wrappers                                      in their units
+                   ``bps_ram_64x256``,
+                   ``bps_clock_gate``
+=================  ======================  =====================================================================  ============
+
+3 Sizing parameter
+==================
+
+``LANES`` in ``bps_pkg`` sets the number of search lanes. Four lanes are
+planned and 3 to 6 are accepted. First synthesis counts cells at LANES = 4,
+and LANES is then set to the value whose count comes nearest 50,000, each
+lane being worth about 5,500 cells. The ``ID`` register reports the value.
+For LANES other than 4, a pair aligner between the read-data registers and
+the lanes issues LANES pairs a cycle from up to two words, one from each
+SRAM of the context. The search length for each accepted value is given
+below.
+
+=====  ================  ====================
+LANES  Pairs per cycle   Search cycles
+=====  ================  ====================
+3      3                 ceil(496/3) = 166
+4      4                 ceil(496/4) = 124
+5      5                 ceil(496/5) = 100
+6      6                 ceil(496/6) = 83
+=====  ================  ====================
+
+4 Arithmetic and widths
+=======================
+
+The accumulation and the metric are defined in the Ozona-BPS port
+interface, section 5. This section derives the widths that keep them exact.
+The widths are summarized below.
+
+=============================  ==============================  ===============
+Quantity                       Range                           Width
+=============================  ==============================  ===============
+I, Q                           -2^15 to 2^15 - 1               16, signed
+product part, before scaling   -2^31 + 2^15 to 2^31            33, signed
+scaled part                    within the same range           33, signed
+sum before saturation          -2^32 + 2^15 to 2^32 - 1        34, signed
+stored sum                     -2^31 to 2^31 - 1               32, signed
+block exponent e               0 to 15                         4, unsigned
+scaled power p'                0 to 2^16 - 1                   16, unsigned
+scaled correlation part        -2^16 to 2^16 - 1               17, signed
+noise term n and n'            0 to 2^16 - 1                   16, unsigned
+n' + p'                        0 to 2^17 - 2                   17, unsigned
+metric m                       -2^33 to 2^34 - 1               35, signed
+=============================  ==============================  ===============
+
+4.1 Accumulation
+----------------
+
+A power product I^2 + Q^2 reaches 2 x 2^30 = 2^31 at I = Q = -32768, and so
+does the real part I_i I_j + Q_i Q_j of a correlation. The imaginary part
+Q_i I_j - I_i Q_j lies between -2^31 + 2^15 and 2^31 - 2^15. The value 2^31
+does not fit a 32-bit signed field, so every part travels at 33 bits.
+Rounding half up adds 2^(s-1) before the arithmetic shift, which cannot
+overflow 33 bits (at most 2^31 + 2^14), and nothing is added at s = 0. The
+scaled part is added to the 32-bit stored sum at 34 bits, one bit wider than
+the wider operand, so the sum never wraps before it is saturated to -2^31
+and 2^31 - 1. The sum's actual range would just fit 33 bits, and the spare
+bit keeps the adder free of any reliance on the extreme products. The first vector of a user adds its products to zero, in place
+of the stored word, through the same adder, so the SRAM contents before it
+are never read.
+
+4.2 Normalization and metric
+----------------------------
+
+Every power is the saturated sum of non-negative scaled products, so it lies
+between 0 and 2^31 - 1, which is below 2^(16+15). The exponent e therefore
+never exceeds 15, and fits 4 bits. The noise register is 16 bits wide, so
+n' = n >> e is at most 2^16 - 1 at every exponent and the lane operands stay
+exact without saturation.
+
+The operands n' + p_i' and n' + p_j' are at most 2 x (2^16 - 1) = 131,070,
+which needs 17 bits unsigned. Their product is at most 131,070^2 =
+17,179,344,900, below 2^34 = 17,179,869,184. With each correlation part at
+least -2^16, re'^2 + im'^2 is at most 2^33. The metric therefore lies
+between -2^33 and 2^34 - 1, and needs 35 bits signed. The lane forms the
+three products and the subtraction in one carry-save tree, with one
+carry-propagate adder at its end.
+
+5 Storage sizes and rates
+=========================
+
+A vector is eight data beats of 128 bits, which is 1,024 bits or 16 words of
+64 bits. The fakeram_256x64 holds 256 / 16 = 16 vectors. Vector slot v
+occupies addresses 16v to 16v + 15, and data beat k is written to words
+2k (bits 63:0) and 2k + 1 (bits 127:64) of its slot. A vector takes 16
+writes and 16 reads of the single port, against the 528 cycles in which the
+accumulator processes it.
+
+A context holds 496 correlation entries of 64 bits and 32 powers of 32 bits.
+At 256 bits a word, these take 496 / 4 = 124 and 32 / 8 = 4 words, 128 words
+in all, which is exactly two 64-word SRAMs.
+
+The accumulator updates one entry a cycle, the 32 powers and the 496
+correlations, so a vector takes exactly 32 + 496 = 528 cycles. At
+1.125 GHz this is one vector every 469 ns, about 2.13 million vectors per
+second. A correlation word carries four updates, so the accumulator spends
+four cycles on it. Consecutive words lie in alternate SRAMs, so each context
+SRAM sees one read and one write every eight cycles, and the read of the
+next word never meets the write of the previous one. The power words carry
+eight updates each, so they see one read and one write every 16 cycles.
+
+The search takes ceil(496 / LANES) correlation cycles, 124 at four lanes,
+after a prologue that reads the four power words. Even with the prologue
+and the pipeline it ends well within the 528 cycles of a single-vector
+user, so the search never limits the throughput while the egress drains.
+
+6 Context store layout
+======================
+
+Context c consists of two fakeram7_64x256 macros, SRAM 0 and SRAM 1. Word w
+(0 to 127) of a context lies in SRAM w % 2 at address w / 2, so two adjacent
+words can be read in one cycle. The layout of the words is given below, with
+k the pair index of the Ozona-BPS port interface, section 5.
+
+============  ==================  ==========================================================
+Words         Content             Entry position
+============  ==================  ==========================================================
+0 to 123      correlations        entry k in word k / 4, slot r = k % 4, real part in bits
+                                  64r+31:64r, imaginary part in bits 64r+63:64r+32
+124 to 127    powers              power i = 8q + r in word 124 + q, bits 32r+31:32r
+============  ==================  ==========================================================
+
+The power words lie at addresses 62 and 63 of both SRAMs, so the search
+prologue reads all four in two cycles. Only the context that the
+accumulator owns is connected to its port, and the other context to the
+search's port, through one steering multiplexer at the SRAM pins.
+
+7 Search pipeline and latency
+=============================
+
+The search pipeline has a fixed depth, because the scheduler's grant timing
+counts on it. Cycle 0 is the cycle in which a correlation word's address is
+on the SRAM pins. A register holds a value in cycle c when the edge that
+starts cycle c loads it. The best-pair register must hold a result that
+includes the word by cycle 11, so it is loaded at the edge that starts
+cycle 11 at the latest. The planned stages are listed below. Logic may be
+moved between stages within the bound, and fewer stages are allowed.
+
+=========  ===========  ====================================================================
+Cycle      Stage        Work
+=========  ===========  ====================================================================
+0          address      read address at the SRAM pins
+1          access       SRAM clock-to-output, read-data register at the macro pins
+2          normalize    shift by e and saturate, fetch p_i', p_j' and n' for each lane
+3          operands     n' + p_i', n' + p_j', Booth recoding
+4          tree 1       partial products of the three products, first compressor levels
+5          tree 2       remaining compressor levels
+6          final add    35-bit carry-propagate add, metric register
+7          best         lanes and running best compared, best-pair register loaded
+8 to 10    spare        margin for the pair aligner or a re-cut
+=========  ===========  ====================================================================
+
+The best-pair register is loaded at the edge that starts cycle 8, three
+cycles inside the bound. The access stage holds the SRAM clock-to-output of
+218 ps, 240 ps with the 10% derate (estimate, typical-only SRAM model),
+which leaves about 888 - 27 - 240 = 621 ps for the wire from the macro pins
+to the read-data register. The lanes of one cycle hold consecutive pairs,
+the lowest lane the lowest pair index, and the running best holds only
+earlier pairs. A lane's metric therefore replaces the running best only when
+it is strictly larger, and among equal lanes the lowest wins, which gives
+the tie rule of the Ozona-BPS port interface, section 5.3. The running best
+restarts at each user. The RTL asserts the 11-cycle bound.
+
+7.1 Port-visible latency
+------------------------
+
+The port-visible latency L_SEL is defined in the Ozona-BPS port interface,
+section 7, for a single-vector user and an idle block, at LANES = 4. Its
+value is 695 cycles, made up of the intervals below. The testbench run
+``test=latency`` checks the total exactly.
+
+===========================================================================  ======
+Interval                                                                     Cycles
+===========================================================================  ======
+last beat accepted to vector committed in the input buffer                   3
+vector read from the input buffer into a vector register                     20
+multiply-accumulate over the vector                                          528
+accumulator pipeline drained, last write-back, context closed                6
+context closed to search start and credit claim                              1
+power prologue, block exponent and scaled powers                             5
+correlation word addresses, first to last                                    123
+last correlation address to the best-pair register                           7
+best-pair register to the first selection word at ``rsp_valid``              2
+total                                                                        695
+===========================================================================  ======
+
+The bound of 11 cycles from a correlation word's address to the best-pair
+register holds with 4 cycles to spare at LANES = 4, and with 3 at the other
+LANES values, where the pair aligner adds one register stage.
+
+7.2 Stage balance
+-----------------
+
+At sign-off, the worst setup slack of every search-pipeline stage from the
+read-data register on must lie within 133 ps (15% of the 888 ps period) of
+every other such stage's. A stage with much less logic than the others
+breaks this rule as surely as a slow one, so the table above is only a
+start. The stages are re-cut from the first placed timing until each
+carries a similar depth, for example by merging light work into one stage
+or moving the top of the final adder into the compare, and the remaining
+spread is closed by sizing and Vt recovery on the faster stages.
+
+7.3 Fanout and clones
+---------------------
+
+After routing, no search-pipeline register may drive more than 24 loads.
+One copy per lane of a broadcast value is not enough, so the copies below
+are planned in the RTL. The loads are planning estimates.
+
+==========================  ========================  ===========================================  ==============
+Register                    Loads, one copy per lane  Planned copies                               Loads per copy
+==========================  ========================  ===========================================  ==============
+pair select (5-bit index)   256                       one-hot row and column selects in each lane  16
+block exponent e            34                        two in each lane                             17
+==========================  ========================  ===========================================  ==============
+
+Each lane registers its own one-hot row and column selects for the power
+fetch, so a select bit gates the 16 bits of one power. The 32 power
+registers each feed two multiplexers in each lane, eight loads a bit, and
+need no copy. Pipeline data registers load every cycle without an enable,
+so a valid bit drives only the next valid and the compare. Clones made
+later from placed timing are added to the list, which gives every copy with
+its loads and slack.
+
+8 Clocks and modes
+==================
+
+There is one clock, ``clk``, with the SDC clock name ``clk`` in both modes,
+and no asynchronous domain. The period is 1 / 1.125 GHz = 888.9 ps, rounded
+down to 888 ps, so the constraint is slightly tighter than the target. The
+timing modes are listed below.
+
+=======  ========  ===========  ================  ================  ==========================
+Mode     Period    ``scan_en``  Setup unc.        Hold unc.         Use
+=======  ========  ===========  ================  ================  ==========================
+func     888 ps    0            27 ps             8 ps              operation at 1.125 GHz
+shift    10 ns     1            27 ps             8 ps              scan shift at 100 MHz
+=======  ========  ===========  ================  ================  ==========================
+
+Setup is signed off at the slow corner (SS, 0.63 V, 100 C) and hold at the
+slow and fast corners. Every mode carries 5% derates, early and late, on
+cells and nets, and 10% on the SRAM instances, which have only a typical
+view.
+
+8.1 Clock tree
+--------------
+
+The clock enters at the pin in the middle of the south edge and its trunk
+runs up the centre channel between the context SRAMs. At every corner the
+largest insertion delay must be at most 350 ps and the skew at most 80 ps,
+with the five SRAM clock pins counted among the sinks, because the
+neighbours share the root and exchange data with the block unretimed. Every
+gated net is given to the tree builder.
+
+8.2 Mean insertion agreed with the neighbours
+---------------------------------------------
+
+The port budgets count from the mean clock arrival at the registers, and
+the SRS estimator and the uplink scheduler count theirs from their own
+means. A difference between the means moves every port budget. The block's
+mean insertion delay at the slow corner is therefore planned at 300 ps, and
+every port budget carries a tolerance of 25 ps for a neighbour's mean that
+differs from this block's. Each -max delay is raised by 25 ps and each -min
+delay lowered by 25 ps, at inputs and outputs alike. The Ozona-BPS
+integration notes publish the measured mean at each corner, and the
+neighbours must match it within 25 ps.
+
+At the slow corner the mean must lie between 275 and 325 ps. Because the
+latest sink may not pass 350 ps, it can lie at most 50 ps above a mean of
+300 ps, and 25 ps above a mean at the top of the window. The project's
+clock insertion and skew script checks, at every corner, the largest
+insertion against 350 ps, the skew against 80 ps, and the mean against the
+window about the figure agreed for that corner (300 ps at the slow corner,
+the published figure at the fast corner).
+
+9 Reset
+=======
+
+``rst_n`` is registered once at the west edge (``reset_q`` is loaded with
+the inverse of ``rst_n``), and that one register drives the synchronous,
+active-high reset of every unit. Control registers (valids, states,
+counters and pointers) are reset, and wide data registers are not, because
+their valids are. There is no asynchronous reset. ``srs_ready`` and
+``rsp_valid`` are registers gated by the inverse of ``reset_q``, so they are
+low in every cycle in which the logic behind them is in reset. This gives
+the one-cycle lag from the pin that the Ozona-BPS port interface, section 6,
+describes.
+
+The minimum reset is one cycle, with ``rst_n`` low at one rising edge.
+There is one clock and no synchronizer, and every pipeline stage carries a
+valid that the reset clears at one edge, so one cycle of ``reset_q`` clears
+every queue, pipeline and handshake. SRAM contents are not cleared,
+because the input buffer is written before it is read and a user's sums
+start from zero through the first-vector add.
+
+A path from the ``rst_n`` pin straight to ``rsp_valid`` is not used. It
+would have to cross the die from the west edge to the east edge in
+888 - 27 - 355 - 445 = 61 ps, and in 11 ps once the 25 ps tolerances are
+added.
+
+10 Scan
+=======
+
+Every flip-flop is an ASAP7 scan flip-flop of the SDFH family, and the
+flip-flops form eight chains, from ``scan_in[i]`` to ``scan_out[i]``,
+stitched in placement order by the project's own scan script, because the
+stock scan insertion does not work on this kit. The SDFH cells have only an
+inverting output QN, so the data inverts at every flip-flop of a chain, and
+the scan shift simulation predicts each chain's output from its length.
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``bps_clock_gate``, with
+the test enable tied to ``scan_en``, so every gate is open during shift.
+Gating is coarse, one gate per lane, per unit register group and per large
+register bank, tens of gates in all, because the tree builder balances
+gated branches poorly and fine gating costs skew against the 80 ps limit.
+
+11 Floorplan
+============
+
+The core is a rectangle of about 1.4:1, wider than tall, at 54% starting
+utilization, near 190 x 135 um (1.41:1). The outline is set from the first
+synthesis and fixed at RTL freeze. Utilization counts the macros with the
+standard cells. The area budget is derived below from the fakeram LEF sizes
+(fakeram7_64x256 33.25 x 46.8 um, fakeram_256x64 16.72 x 42.0 um).
+
+==============================================  ===============
+Item                                            Area
+==============================================  ===============
+core, 190 x 135 um                              25,650 um^2
+four fakeram7_64x256, 4 x 1,556.1 um^2          6,224 um^2
+one fakeram_256x64                              702 um^2
+macros together (27% of the core)               6,927 um^2
+instances at 54% of the core                    13,851 um^2
+standard-cell budget (instances less macros)    6,924 um^2
+==============================================  ===============
+
+At 50,000 cells the budget allows an average of 0.138 um^2 a cell. The
+standard cells fill the 18,723 um^2 left by the macros to about 37% before
+halos, which leaves room for the clones, repair buffers and the channel.
+
+Every fakeram has its pins on one vertical edge, on M4, and ``rd_out``
+occupies the lowest 12.3 um of that edge in R0, with the pins on the west
+edge. A macro is therefore never rotated by 90 degrees. The placement of the
+macros and the reason for each orientation are given below.
+
+================  =================  ===========================================  ======  ===============================================================
+Macro             Instance           Place                                        Orient  Reason
+================  =================  ===========================================  ======  ===============================================================
+fakeram_256x64    input buffer       north-west corner, flush with both edges     MY      pins face east to the front end, read data at the south end
+fakeram7_64x256   context 0, SRAM 0  north edge, west of the centre channel       MY      pins face the channel, read data at the bottom, by the band
+fakeram7_64x256   context 0, SRAM 1  north edge, east of the centre channel       R0      pins face the channel, read data at the bottom, by the band
+fakeram7_64x256   context 1, SRAM 0  south edge, west of the centre channel       R180    pins face the channel, read data at the top, by the band
+fakeram7_64x256   context 1, SRAM 1  south edge, east of the centre channel       MX      pins face the channel, read data at the top, by the band
+================  =================  ===========================================  ======  ===============================================================
+
+R180 also puts the input buffer's pins on its east edge and is allowed.
+The context SRAMs face a centre channel about 25 um wide, which holds the
+read-data registers, the read-modify-write word registers and the
+saturating adders next to the pins, so the 256-bit buses stay in the
+channel. The two macro rows, 2 x 46.8 = 93.6 um, leave a central band of
+41.4 um between them. Only the 64-bit scaled products cross from the
+accumulator in the west, and the read data leaves for the lanes in the east
+through the central band. With the south row in R0 and MY, its read data
+would sit 34.5 um from the band.
+
+The front end and the accumulator are placed in the west third, and the
+lanes in the east third, stacked north to south, with the running best and
+the egress at the east centre. The west edge carries 149 pins and the east
+edge 66. Even if the west pins keep clear of the 42 um of that edge that
+the input buffer covers, the remaining 93 um gives them a pitch of about
+0.6 um.
+Halos and channel widths are set from the congestion map of the first
+trial placement.
+
+12 Power grid
+=============
+
+The core uses M1 and M2 rails on the cell rows, M5 and M6 straps, and M7
+straps as the block's supply pins. No signal or supply of the block goes
+above M7, because M8 and M9 carry the top's grid. The M5 and M6 straps
+cross the SRAMs and reach their M4 supply pins.
+
+The static IR drop must stay at or below 3% of the supply on each rail,
+21 mV at the typical 0.70 V, with each fakeram7_64x256 taken at 5 mW and the
+fakeram_256x64 at 3 mW, 23 mW for the macros, and the logic at the activity
+of the workload run. The analysis feeds the grid where the top's M8 straps
+would cross the block's M7 pins, at the pitch assumed in the Ozona-BPS
+integration notes.
+
+13 Timing at the ports
+======================
+
+The port budgets follow the neighbours. The SRS estimator abuts the west
+edge, so the ports there have 355 ps outside the block, and the uplink
+scheduler sits across the die, so the ``rsp_*`` ports have 445 ps. In scan
+shift every port has 2.0 ns. The SDC adds the 25 ps tolerance of
+section 8.2. Inputs are driven by ``BUFx2_ASAP7_75t_L``. The internal time
+is the period less the setup uncertainty and the SDC's -max delay, counted
+from the mean clock arrival and before derates.
+
+========================================  =====  =======  ========  ========  ======  =========
+Ports                                     Mode   Budget   SDC -max  SDC -min  Load    Internal
+========================================  =====  =======  ========  ========  ======  =========
+``srs_*``, ``rst_n``, ``scan_*``          func   355 ps   380 ps    -25 ps    2 fF    481 ps
+``rsp_*``                                 func   445 ps   470 ps    -25 ps    5 fF    391 ps
+every port                                shift  2.0 ns   2.025 ns  -25 ps    2/5 fF  7,948 ps
+========================================  =====  =======  ========  ========  ======  =========
+
+``srs_ready`` and ``rsp_valid`` leave registers, and every input reaches a
+register or the handshake logic in front of one, so the internal time
+covers one clock-to-output or one short path. ``rsp_ready`` has the least,
+391 ps, for the egress pop and the next ``rsp_valid``.
+
+14 Vt mix
+=========
+
+Synthesis and repair use LVT first, and may use RVT and SLVT. SLVT cells
+must be at most 32% of the standard-cell instances of the final netlist,
+not counting physical-only cells (taps, fillers and decaps). LVT is not
+restricted.
+
+15 Verification
+===============
+
+A Python reference model is written before the RTL and is bit-exact with
+it. The testbench is self-checking, written from this specification and
+the Ozona-BPS port interface, and compares every selection and response word with the model's. It has the
+runs below, under 40 s together, and runs at the chosen LANES.
+
+==================  ==========================================================================
+Run                 Content
+==================  ==========================================================================
+test=workload       sustained vectors with both ports open, prints ``FIGURE vector_cycles N``
+                    (mean cycles per vector, at most 528), gives the activity for power
+test=backpressure   random ``srs_valid`` gaps and ``rsp_ready`` stalls, also between the
+                    two words of a selection
+test=config         every register, writes mid-user and with the input buffer full, read-back
+test=malformed      every case E1 to E8, with an open user across them
+test=saturation     s = 0 with full-scale negative beams, saturation over many vectors
+test=exponent       exponent 0 and 15, noise term 65,535 at both
+test=ties           equal metrics within a word, across lanes and across words
+test=latency        695 cycles exactly, from an idle block
+test=reset          reset mid-packet, mid-accumulation, mid-search and with a selection
+                    waiting, at minimum length, and a transfer in the first cycle after it
+test=egress         long ``rsp_ready`` stalls with searches and configuration reads competing
+                    for the last credit
+test=random         random packets, users, stalls and configuration
+==================  ==========================================================================
+
+The sign-off command also repeats every run on the synthesized and final
+netlists, measures line, branch and toggle coverage, and injects mutants.
+The pair aligner for LANES values other than the chosen one is checked by
+building the RTL and testbench again with the package value changed. These
+builds are outside the sign-off runs.
+
+The project's own scripts cover the targets that the sign-off command does
+not measure. They are listed below.
+
+==================================  ==========================================================
+Script                              Check
+==================================  ==========================================================
+scan shift simulation               a pattern through every chain, inversion and length
+four-state reset simulation         Icarus, no control output unknown after reset
+SLVT share                          at most 32% of the cells, section 14
+per-stage slack table               worst setup slack per stage within 133 ps, section 7.2
+register fanout and clone list      at most 24 loads, every copy with loads and slack
+clock insertion and skew            350 ps, 80 ps and the agreed mean window, section 8.2
+floorplan check                     outline, utilization, pin sides, macro orientation,
+                                    keep-outs, chains, routing layers
+==================================  ==========================================================

@@ -1,0 +1,91 @@
+# ===========================================================================
+# config.mk : Ozona-BPS OpenROAD-flow-scripts configuration
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export PLATFORM            = asap7
+export DESIGN_NAME         = bps
+export DESIGN_NICKNAME     = bps
+
+export BPS_FLOW            = flow/scripts
+export BPS_SDC             = constraints/bps.sdc constraints/bps_scan.sdc
+
+export VERILOG_FILES      ?= $(sort $(wildcard rtl/*.sv))
+export SDC_FILE           ?= $(WORK_HOME)/bps_flow.sdc
+
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                             $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                             $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# ---------------------------------------------------------------------------
+# Corners and cells
+# ---------------------------------------------------------------------------
+
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DONT_USE_CELLS also bars DFFHQx4, which has no scan twin. The platform
+# assigns the list outright, so the value is given on make's command line.
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND  = slang
+export ABC_CLOCK_PERIOD_IN_PS = 888
+export ADDER_MAP_FILE      =
+export SYNTH_ARGS          = -noabc
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# The hook floorplan.tcl sets the final outline. These give the same
+# targets to the flow's first initialization.
+export CORE_UTILIZATION    = 54
+export CORE_ASPECT_RATIO   = 0.714
+export CORE_MARGIN         = 2
+
+export BPS_UTILIZATION     = 0.54
+export BPS_ASPECT          = 1.4
+export BPS_CHANNEL         = 25
+export BPS_HALO            = 2
+export BPS_CONTEXT_SRAM_PATTERN = (\d+)\D+(\d+)\D*$$
+
+export PRE_FLOORPLAN_TCL   = $(BPS_FLOW)/scan.tcl
+export POST_FLOORPLAN_TCL  = $(BPS_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X   = $(BPS_HALO)
+export MACRO_ROWS_HALO_Y   = $(BPS_HALO)
+export PDN_TCL             = $(BPS_FLOW)/pdn.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL  = $(BPS_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(BPS_FLOW)/scan.tcl
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+
+export CTS_BUF_LIST        = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL         = $(BPS_FLOW)/pre_cts.tcl
+export POST_CTS_TCL        = $(BPS_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN   = 10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7

@@ -1,0 +1,31 @@
+# ===========================================================================
+# pins.tcl : port edges and clock pin
+# ===========================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+set west {}
+set east {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  } elseif {[regexp {^(srs_|scan_|rst_n$)} $name]} {
+    lappend west $name
+  } elseif {[regexp {^rsp_} $name]} {
+    lappend east $name
+  } elseif {$name ne "clk"} {
+    utl::error FLW 920 "pins: $name has no edge"
+  }
+}
+
+# The estimator abuts the west edge and the scheduler lies to the east.
+set_io_pin_constraint -region left:*  -pin_names $west
+set_io_pin_constraint -region right:* -pin_names $east
+
+# The clock enters at the middle of the south edge, below the centre channel.
+set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $centre 0] \
+  -pin_size {0.024 0.5}

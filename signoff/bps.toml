@@ -1,0 +1,46 @@
+# ===========================================================================
+# bps.toml : sign-off configuration of the bps macro
+# ===========================================================================
+
+include = "signoff/bps.limits.toml"
+design  = "design.json"
+patience = 4
+
+# ---------------------------------------------------------------------------
+# Built views
+# ---------------------------------------------------------------------------
+[files]
+synth = "build/flow/results/asap7/bps/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/bps/base/6_final.odb"
+gds   = "build/flow/results/asap7/bps/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/bps.sdc", "constraints/bps_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bps.sdc", "constraints/bps_scan.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
