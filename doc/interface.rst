@@ -54,7 +54,8 @@ configuration packet is one header beat with ``srs_last`` high.
 ---------------
 
 The header fields are listed below. Bits not listed are reserved, ignored
-by the block, and should be sent as zero.
+by the block, and should be sent as zero. A field that belongs to another
+packet type is ignored too, for example ``write_data`` in a read.
 
 ==========  ===============  ====================================================
 Bits        Field            Meaning
@@ -91,7 +92,8 @@ last vector's last beat.
 A malformed packet is dropped whole, through the beat that carries
 ``srs_last``. It adds one to ``ERROR_COUNT``, gives no response and changes
 no other state: an open user stays open, and the registers keep their
-values. The block keeps accepting beats while it drops them.
+values. The block keeps accepting beats while it drops them. A packet with
+several faults counts once.
 
 =====  =================================================================
 Case   Packet

@@ -80,13 +80,26 @@ Wrappers           ``bps_ram_256x64``,     SRAM and clock-gate cell wrappers    
 ==================
 
 ``LANES`` in ``bps_pkg`` sets the number of search lanes. Four lanes are
-planned and 3 to 6 are accepted. First synthesis counts cells at LANES = 4,
-and LANES is then set to the value whose count comes nearest 50,000, each
-lane being worth about 5,500 cells. The ``ID`` register reports the value.
-For LANES other than 4, a pair aligner between the read-data registers and
-the lanes issues LANES pairs a cycle from up to two words, one from each
-SRAM of the context. The search length for each accepted value is given
-below.
+planned and 3 to 6 are accepted. The first synthesis counted cells at
+LANES = 4, and LANES was then set to the value whose count comes nearest
+50,000. The ``ID`` register reports the value. For LANES other than 4, a
+pair aligner between the read-data registers and the lanes issues LANES
+pairs a cycle from up to two words, one from each SRAM of the context.
+
+The counts below come from the flow's synthesis (Yosys and ABC, ASAP7 at the
+slow corner, mapped for delay), without buffers and tie cells. Going from
+four lanes to three saves 5,347 cells, net of the pair aligner that
+LANES = 3 needs.
+
+=====  ==========  =========  ===================
+LANES  All cells   Buffers    Cells less buffers
+=====  ==========  =========  ===================
+4      69,912      5,706      64,206
+3      63,809      4,950      58,859
+=====  ==========  =========  ===================
+
+LANES = 3 comes nearest 50,000 and is the value built. The search length
+for each accepted value is given below.
 
 =====  ================  ====================
 LANES  Pairs per cycle   Search cycles

@@ -27,16 +27,18 @@ module bps_egress (
   // ==========================================================================
 
   logic [2:0] credits;
+  logic [2:0] credits_kept;
   logic       credit_return;
 
   assign credit_available = credits != 3'd0;
   assign read_grant       = read_claim && (credits > (search_claim ? 3'd1 : 3'd0));
+  assign credits_kept     = credits - 3'(search_claim) - 3'(read_grant);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credits <= 3'(DEPTH);
     end else begin
-      credits <= credits + 3'(credit_return) - 3'(search_claim) - 3'(read_grant);
+      credits <= credit_return ? credits_kept + 3'd1 : credits_kept;
     end
   end
 
@@ -49,6 +51,7 @@ module bps_egress (
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic [2:0] count;
+  logic [2:0] count_pushed;
   logic       second_word;
   logic [1:0] response_slot;
 
@@ -109,6 +112,10 @@ module bps_egress (
 
   assign credit_return = out_valid && rsp_ready && out_last;
 
+  // rsp_ready arrives late from the east edge, so it only selects between
+  // counts formed ahead of it.
+  assign count_pushed = count + 3'(sel_push) + 3'(rsp_push);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
@@ -119,7 +126,7 @@ module bps_egress (
       out_last      <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 2'(sel_push) + 2'(rsp_push);
-      count         <= count + 3'(sel_push) + 3'(rsp_push) - 3'(out_load && head_last);
+      count         <= (out_load && head_last) ? count_pushed - 3'd1 : count_pushed;
       if (out_load) begin
         second_word  <= !head_last;
         read_pointer <= read_pointer + 2'(head_last);
