@@ -255,9 +255,9 @@ restarts at each user. The RTL asserts the 11-cycle bound.
 ------------------------
 
 The port-visible latency L_SEL is defined in the Ozona-BPS port interface,
-section 7, for a single-vector user and an idle block, at LANES = 4. Its
-value is 695 cycles, made up of the intervals below. The testbench run
-``test=latency`` checks the total exactly.
+section 7, for a single-vector user and an idle block. At the built value
+LANES = 3 it is 737 cycles, made up of the intervals below. The testbench
+run ``test=latency`` checks the total exactly.
 
 ===========================================================================  ======
 Interval                                                                     Cycles
@@ -267,16 +267,18 @@ vector read from the input buffer into a vector register                     20
 multiply-accumulate over the vector                                          528
 accumulator pipeline drained, last write-back, context closed                6
 context closed to search start and credit claim                              1
-power prologue, block exponent and scaled powers                             5
-correlation word addresses, first to last                                    123
-last correlation address to the best-pair register                           7
+power prologue, block exponent and scaled powers                             4
+correlation word addresses, first to last (ceil(496/3) - 1)                  165
+last correlation address to the best-pair register                           8
 best-pair register to the first selection word at ``rsp_valid``              2
-total                                                                        695
+total                                                                        737
 ===========================================================================  ======
 
-The bound of 11 cycles from a correlation word's address to the best-pair
-register holds with 4 cycles to spare at LANES = 4, and with 3 at the other
-LANES values, where the pair aligner adds one register stage.
+At LANES = 4 the pair aligner is left out, the prologue takes 5 cycles, the
+addresses 123 and the last stage 7, which gives 695 cycles. The bound of 11
+cycles from a correlation word's address to the best-pair register holds
+with 3 cycles to spare at LANES = 3, 5 and 6, where the pair aligner adds
+one register stage, and with 4 at LANES = 4.
 
 7.2 Stage balance
 -----------------
@@ -529,7 +531,7 @@ test=malformed      every case E1 to E8, with an open user across them
 test=saturation     s = 0 with full-scale negative beams, saturation over many vectors
 test=exponent       exponent 0 and 15, noise term 65,535 at both
 test=ties           equal metrics within a word, across lanes and across words
-test=latency        695 cycles exactly, from an idle block
+test=latency        737 cycles exactly, from an idle block
 test=reset          reset mid-packet, mid-accumulation, mid-search and with a selection
                     waiting, at minimum length, and a transfer in the first cycle after it
 test=egress         long ``rsp_ready`` stalls with searches and configuration reads competing

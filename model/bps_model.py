@@ -2,6 +2,9 @@
 # bps_model.py : bit-exact reference model of Ozona-BPS
 # =============================================================================
 
+import os
+import re
+
 BEAMS = 32
 PAIRS = [(i, j) for i in range(BEAMS) for j in range(i + 1, BEAMS)]
 DATA_BEATS = 8
@@ -379,3 +382,12 @@ def parse_beats(text):
 
 def parse_words(text):
     return parse_counted(text, 16)
+
+
+def package_lanes(root):
+    """LANES as rtl/bps_pkg.sv sets it."""
+    with open(os.path.join(root, "rtl", "bps_pkg.sv")) as handle:
+        found = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", handle.read())
+    if not found:
+        raise ValueError("LANES not found in rtl/bps_pkg.sv")
+    return int(found.group(1))

@@ -709,7 +709,8 @@ def write_readme(out, rows):
 def main():
     parser = argparse.ArgumentParser(description="Generate the Ozona-BPS testbench cases.")
     parser.add_argument("--out", default="tests/cases", help="output folder")
-    parser.add_argument("--lanes", type=int, default=4, help="LANES, which only the ID register shows")
+    parser.add_argument("--lanes", type=int, default=bps.package_lanes(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")),
+                        help="LANES, which only the ID register shows (default: the package value)")
     parser.add_argument("--only", nargs="*", help="generate only these cases")
     arguments = parser.parse_args()
     if not 3 <= arguments.lanes <= 6:

@@ -273,7 +273,7 @@ def test_case_files():
                 beats = bps.parse_beats(handle.read())
             with open(os.path.join(folder, f"seg{segment}_expect.hex")) as handle:
                 expect = bps.parse_words(handle.read())
-            check(bps.BpsModel().run(beats) == expect, f"{name} segment {segment} differs from the model")
+            check(bps.BpsModel(bps.package_lanes(ROOT)).run(beats) == expect, f"{name} segment {segment} differs from the model")
             segment += 1
         check(segment > 0, f"{name} has no segment")
 

@@ -5,7 +5,7 @@
 package bps_pkg;
 
   // Search lanes, 3 to 6
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   // Input buffer vector slots
   localparam int VECTOR_SLOTS = 16;

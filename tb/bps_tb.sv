@@ -17,7 +17,7 @@ module bps_tb;
   localparam int     ERRORS_SHOWN    = 30;
 
   // Port-visible search latency at four lanes, port interface section 7
-  localparam int     L_SEL           = 695;
+  localparam int     L_SEL           = 737;
 
   // Results port behaviour
   localparam int     SINK_READY      = 0;
