@@ -58,3 +58,94 @@ check-floorplan:
 
 clean-flow:
 	rm -rf $(WORK)
+
+# ---------------------------------------------------------------------------
+# Sign-off subsets
+# ---------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci signoff-ci early
+
+signoff-ci:
+	signoff run signoff/bps.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-ci
+
+early:
+	signoff run signoff/bps.toml --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff-early
+
+ci:
+	python3 model/test_model.py
+	$(MAKE) signoff-ci
+	$(MAKE) ci-flow NUM_CORES=8
+	$(MAKE) early
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+# DB defaults to the latest stage database present. SPEF, SPEF_SLOW and
+# SPEF_FAST are optional extracted parasitics.
+CHECK_STAGES = 6_final 5_route 5_1_grt 4_cts 3_place
+DB          ?= $(firstword $(wildcard $(CHECK_STAGES:%=$(RESULTS)/%.odb)))
+CHECKS      ?= build/checks
+CHECK_DB     = @test -n "$(DB)" || { echo "no stage database in $(RESULTS): give DB=path"; exit 2; }
+
+.PHONY: slvt-share stage-slack register-fanout clock-tree
+
+slvt-share:
+	$(CHECK_DB)
+	tclsh scripts/slvt_share.tcl --db $(DB)
+
+stage-slack:
+	$(CHECK_DB)
+	tclsh scripts/stage_slack.tcl --db $(DB) $(if $(SPEF),--spef $(SPEF))
+
+register-fanout:
+	$(CHECK_DB)
+	tclsh scripts/register_fanout.tcl --db $(DB) --out $(CHECKS) $(if $(SPEF),--spef $(SPEF))
+
+clock-tree:
+	$(CHECK_DB)
+	tclsh scripts/clock_tree.tcl --db $(DB) $(if $(SPEF_SLOW),--spef-slow $(SPEF_SLOW)) \
+	  $(if $(SPEF_FAST),--spef-fast $(SPEF_FAST))
+
+# ---------------------------------------------------------------------------
+# Verification
+# ---------------------------------------------------------------------------
+
+VERIF_JOBS ?= 4
+
+.PHONY: bench mutants coverage reset-xcheck lanes-check model-check
+
+bench:
+	signoff run signoff/bps.toml --only lock,design,bench -j $(VERIF_JOBS) --out build/verif/bench
+
+mutants:
+	signoff run signoff/bps.toml --only mutants -j $(VERIF_JOBS) --out build/verif/mutants
+
+coverage:
+	signoff run signoff/bps.toml --only coverage -j $(VERIF_JOBS) --out build/verif/coverage
+
+reset-xcheck:
+	scripts/reset_xcheck.sh --out build/reset_xcheck
+
+lanes-check:
+	scripts/lanes_check.sh --out build/lanes_check
+
+model-check:
+	python3 model/test_model.py
+
+# ---------------------------------------------------------------------------
+# Restart from a saved stage
+# ---------------------------------------------------------------------------
+
+.PHONY: resume-cts resume-route resume-finish
+
+resume-cts:
+	$(ORFS) do-cts
+
+resume-route:
+	$(ORFS) do-route
+
+resume-finish:
+	$(ORFS) do-finish

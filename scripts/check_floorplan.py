@@ -155,6 +155,32 @@ def main():
         check(f"{key} keep-out", covered and not rows,
               f"{len(blockages)} blockage(s), {len(rows)} row(s) within the {halo:g} um halo")
 
+    # Macro legality
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    grid = db.getTech().getManufacturingGrid() or 1
+    illegal = []
+    for index, inst in enumerate(macros):
+        box = inst.getBBox()
+        if box.xMin() < core.xMin() or box.yMin() < core.yMin() or box.xMax() > core.xMax() or box.yMax() > core.yMax():
+            illegal.append(f"{inst.getName()} outside the core")
+        x, y = inst.getLocation()
+        if x % grid or y % grid:
+            illegal.append(f"{inst.getName()} off the manufacturing grid")
+        for other in macros[index + 1:]:
+            them = other.getBBox()
+            if box.xMin() < them.xMax() and them.xMin() < box.xMax() and box.yMin() < them.yMax() and them.yMin() < box.yMax():
+                illegal.append(f"{inst.getName()} overlaps {other.getName()}")
+    check("macros legal", macros and not illegal, f"{len(macros)} macros" + (f", {illegal[:3]}" if illegal else ""))
+
+    # Supply connections
+    unconnected = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check("supply pins connected", not unconnected,
+          f"{len(unconnected)} unconnected" + (f", {unconnected[:3]}" if unconnected else ""))
+
     # Routing layers
     top = config["MAX_ROUTING_LAYER"]
     check("flow top layer", top == "M7", f"MAX_ROUTING_LAYER {top}")

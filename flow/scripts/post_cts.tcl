@@ -60,6 +60,7 @@ set ::clock_tree_built 1
 foreach sdc $::env(BPS_SDC) {
   source $sdc
 }
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper

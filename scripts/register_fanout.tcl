@@ -1,0 +1,346 @@
+# ===========================================================================
+# register_fanout.tcl : search register fanout and clone list
+# ===========================================================================
+
+# Started from tclsh, the script runs itself again inside openroad. A run
+# that stops before its verdict line (a Tcl error or a crash) is a failure.
+if {[info commands ::ord::get_db] eq ""} {
+  set ::env(BPS_CHECK_ARGS) $argv
+  set command [list openroad -exit -no_init -no_splash -threads 4 [info script]]
+  if {[catch {open "|$command 2>@stderr" r} channel]} {
+    puts "register_fanout: FAIL (openroad did not start: $channel)"
+    exit 2
+  }
+  set verdict ""
+  while {[gets $channel line] >= 0} {
+    puts $line
+    if {[regexp {^register_fanout: (PASS|FAIL)} $line]} {
+      set verdict $line
+    }
+  }
+  set status 0
+  if {[catch {close $channel} message options]} {
+    lassign [dict get $options -errorcode] kind process code
+    set status [expr {$kind eq "CHILDSTATUS" ? $code : 2}]
+  }
+  if {$verdict eq ""} {
+    puts "register_fanout: FAIL (could not run: openroad stopped with status $status)"
+    exit 2
+  }
+  exit $status
+}
+
+proc give_up {message} {
+  puts "ERROR: $message"
+  puts "register_fanout: FAIL (could not run)"
+  exit 2
+}
+
+# ---------------------------------------------------------------------------
+# Options
+# ---------------------------------------------------------------------------
+
+set usage {tclsh scripts/register_fanout.tcl --db DATABASE [--out FOLDER] [--spef FILE] [--limit LOADS] [--count loads|pins]}
+set options [dict create --db "" --out build/checks --spef "" --limit 24 --count loads]
+set words [expr {[info exists ::env(BPS_CHECK_ARGS)] ? $::env(BPS_CHECK_ARGS) : ""}]
+if {[llength $words] % 2} {
+  give_up "options come in pairs: $words"
+}
+foreach {key value} $words {
+  if {![dict exists $options $key]} {
+    give_up "unknown option $key; usage: $usage"
+  }
+  dict set options $key $value
+}
+set database [dict get $options --db]
+set out      [dict get $options --out]
+set spef     [dict get $options --spef]
+set limit    [dict get $options --limit]
+set counting [dict get $options --count]
+if {$database eq "" || ![file isfile $database]} {
+  give_up "no database at '$database'; usage: $usage"
+}
+if {$spef ne "" && ![file isfile $spef]} {
+  give_up "no parasitics at '$spef'"
+}
+if {![string is integer -strict $limit]} {
+  give_up "limit '$limit' is not a whole number"
+}
+if {$counting ni {loads pins}} {
+  give_up "count '$counting' is neither loads nor pins"
+}
+if {[catch {file mkdir $out} message]} {
+  give_up "cannot make $out: $message"
+}
+foreach sdc {constraints/bps.sdc constraints/bps_scan.sdc} {
+  if {![file isfile $sdc]} {
+    give_up "$sdc not found: run from the repository root"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Slow corner, functional mode
+# ---------------------------------------------------------------------------
+
+set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+  lappend libraries \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_64x256.lib
+foreach library $libraries {
+  if {![file isfile $library]} {
+    give_up "library $library not found"
+  }
+  read_liberty $library
+}
+
+if {[catch {read_db $database} message]} {
+  give_up "read_db $database: $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  give_up "$database holds no block"
+}
+
+# A built tree has only buffers and inverters on the clock port's net
+set clock_port [$block findBTerm clk]
+if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
+  give_up "no clock port clk"
+}
+set tree_built 1
+foreach iterm [[$clock_port getNet] getITerms] {
+  if {![regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+    set tree_built 0
+  }
+}
+
+set ::env(SIGNOFF_MODE) func
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
+read_sdc constraints/bps.sdc
+read_sdc constraints/bps_scan.sdc
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+source /opt/orfs/flow/platforms/asap7/setRC.tcl
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "SPEF $spef"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+# ---------------------------------------------------------------------------
+# Search registers and copies
+# ---------------------------------------------------------------------------
+
+# Names are matched with the netlist's escapes removed, for example
+# search.g_lane[0].lane_unit.exponent_limit[2]$_DFF_P_
+set search_pattern {^(search\.|context_store\.(srch_rdata[01]|search_read_q|search_ctx_q)\M)}
+
+# Copies that the RTL plans, by family
+set lane {^search\.g_lane\[\d+\]\.lane_unit\.}
+set planned [dict create \
+  "exponent, lane"     "${lane}exponent_(real|imag|limit)\\M" \
+  "exponent, shifters" {^search\.normalizer\.(exponent|shift_power|shift_noise)\M} \
+  "one-hot select"     "${lane}(row_select|column_select)\\M" \
+  "entry select"       {^search\.(g_direct\.word_select|g_aligned\.aligner\.source_select)\M} \
+]
+
+# Clones from timing repair or from the project's own cloning carry one of
+# these marks in their names.
+set tool_pattern {(?i)clone|_copy\d*$|_dup\d*$}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|HB\d|INV|CKINV)} [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Loads on the net itself, and the cell inputs and ports reached through
+# buffers and inverters
+proc net_loads {net depth} {
+  if {$net eq "NULL"} {
+    return {0 0}
+  }
+  if {$depth > 64} {
+    give_up "buffer chain deeper than 64 at net [$net getName]"
+  }
+  set direct [llength [$net getBTerms]]
+  set leaves $direct
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr direct
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      incr leaves [lindex [net_loads [output_net $inst] [expr {$depth + 1}]] 1]
+    } else {
+      incr leaves
+    }
+  }
+  return [list $direct $leaves]
+}
+
+proc pin_slack {inst pin} {
+  set found [get_pins -quiet "[$inst getName]/$pin"]
+  if {$found eq ""} {
+    return ""
+  }
+  set slack [get_property $found slack_max]
+  if {![string is double -strict $slack]} {
+    give_up "no slack at [get_full_name $found]: '$slack'"
+  }
+  if {abs($slack) > 1e20} {
+    return ""
+  }
+  return [format %.1f $slack]
+}
+
+set rows {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  set kind ""
+  dict for {family pattern} $planned {
+    if {[regexp $pattern $name]} {
+      set kind "planned: $family"
+      break
+    }
+  }
+  if {[regexp $tool_pattern $name]} {
+    set kind "clone"
+  }
+  if {$kind eq "" && ![regexp $search_pattern $name]} continue
+
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [[$iterm getMTerm] getName]
+    }
+  }
+  if {$output eq ""} {
+    give_up "register $name has no output pin"
+  }
+  lassign [net_loads [output_net $inst] 0] direct leaves
+  set group [regsub {\$.*$} [regsub -all {\[\d+\]} $name {[*]}] ""]
+  set slack_out [pin_slack $inst $output]
+  set slack_in  [pin_slack $inst D]
+  lappend rows [list $name $group [$master getName] $direct $leaves $slack_out $slack_in $kind]
+}
+if {![llength $rows]} {
+  give_up "no search-pipeline registers in $database"
+}
+
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+
+set fanout_file [file join $out register_fanout.tsv]
+set clone_file  [file join $out clone_list.tsv]
+set header "register\tgroup\tcell\tpin_loads\tloads\tslack_out_ps\tslack_in_ps\tcopy"
+set fanout_channel [open $fanout_file w]
+set clone_channel  [open $clone_file w]
+puts $fanout_channel $header
+puts $clone_channel  $header
+foreach row $rows {
+  puts $fanout_channel [join $row \t]
+  if {[lindex $row 7] ne ""} {
+    puts $clone_channel [join $row \t]
+  }
+}
+close $fanout_channel
+close $clone_channel
+
+# ---------------------------------------------------------------------------
+# Tables
+# ---------------------------------------------------------------------------
+
+proc lowest {values} {
+  set known [lsearch -all -inline -not -exact $values ""]
+  if {![llength $known]} {
+    return "-"
+  }
+  return [tcl::mathfunc::min {*}$known]
+}
+
+puts "Search register fanout"
+puts "Database:    $database"
+puts "Corner:      slow (SS), mode func, [expr {$tree_built ? "propagated clock" : "ideal clock, no tree built"}]"
+puts "Parasitics:  $parasitics"
+puts "Loads are the cell inputs and ports reached through buffers and"
+puts "inverters. Pin loads are those on the register's own output net."
+puts "The limit of $limit applies to [expr {$counting eq "pins" ? "pin loads" : "loads"}]."
+puts "Slack out is the worst setup slack of the paths the register launches."
+puts ""
+
+set column [expr {$counting eq "pins" ? 3 : 4}]
+set summary [dict create]
+foreach row $rows {
+  lassign $row name group cell direct leaves slack_out slack_in kind
+  dict lappend summary $group $row
+}
+set format "%-52s  %5s  %9s  %5s  %5s  %9s"
+puts [format $format "Register group" Count "Pin loads" Loads Over "Slack out"]
+puts [format $format [string repeat - 52] ----- --------- ----- ----- ---------]
+foreach group [lsort [dict keys $summary]] {
+  set members [dict get $summary $group]
+  set pin_loads [lmap row $members {lindex $row 3}]
+  set loads [lmap row $members {lindex $row 4}]
+  set counted [lmap row $members {lindex $row $column}]
+  set over [llength [lsearch -all -integer -exact [lmap value $counted {expr {$value > $limit}}] 1]]
+  puts [format $format $group [llength $members] [tcl::mathfunc::max {*}$pin_loads] \
+    [tcl::mathfunc::max {*}$loads] $over [lowest [lmap row $members {lindex $row 5}]]]
+}
+puts ""
+
+set over_limit [lsort -integer -decreasing -index $column [lsearch -all -inline -exact -not \
+  [lmap row $rows {expr {[lindex $row $column] > $limit ? $row : ""}}] ""]]
+set format "%-62s  %9s  %5s  %9s"
+puts "Registers over the limit: [llength $over_limit]"
+if {[llength $over_limit]} {
+  puts [format $format Register "Pin loads" Loads "Slack out"]
+  puts [format $format [string repeat - 62] --------- ----- ---------]
+  foreach row $over_limit {
+    lassign $row name group cell direct leaves slack_out
+    puts [format $format $name $direct $leaves [expr {$slack_out eq "" ? "-" : $slack_out}]]
+  }
+}
+puts ""
+
+set clones [lsearch -all -inline -not -exact [lmap row $rows {expr {[lindex $row 7] ne "" ? $row : ""}}] ""]
+set format "%-28s  %-62s  %9s  %5s  %9s"
+puts "Clone list: [llength $clones] registers"
+puts [format $format Copy Register "Pin loads" Loads "Slack out"]
+puts [format $format [string repeat - 28] [string repeat - 62] --------- ----- ---------]
+foreach row [lsort -index 7 [lsort -index 0 $clones]] {
+  lassign $row name group cell direct leaves slack_out slack_in kind
+  puts [format $format $kind $name $direct $leaves [expr {$slack_out eq "" ? "-" : $slack_out}]]
+}
+puts ""
+puts "Files: $fanout_file, $clone_file"
+puts ""
+
+set highest [tcl::mathfunc::max {*}[lmap row $rows {lindex $row $column}]]
+if {![llength $over_limit]} {
+  puts "register_fanout: PASS ([llength $rows] registers, most $counting $highest, limit $limit)"
+  exit 0
+}
+puts "register_fanout: FAIL ([llength $over_limit] of [llength $rows] registers over $limit $counting, most $highest)"
+exit 1
