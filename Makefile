@@ -68,7 +68,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci signoff-ci early
 
 signoff-ci:
-	signoff run signoff/bps.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-ci
+	signoff run signoff/bps.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff-ci
 
 early:
 	signoff run signoff/bps.toml --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff-early

@@ -205,6 +205,15 @@ def tie_disjoint(i1, j1, i2, j2, value, extra_i, extra_j):
     return vectors
 
 
+def strongest_pair(rng, i, j):
+    """One vector whose two strongest beams are i and j; with a large noise
+    term the metric follows the sum of the two powers."""
+    vector = [(rng.randint(-700, 700), rng.randint(-700, 700)) for _ in range(bps.BEAMS)]
+    vector[i] = (rng.randint(1800, 2000), rng.randint(-300, 300))
+    vector[j] = (rng.randint(-300, 300), -rng.randint(1800, 2000))
+    return vector
+
+
 # -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
@@ -507,6 +516,17 @@ def case_ties(rng):
     vectors = tie_disjoint(16, 28, 11, 25, (-12000, 800), (-3000, 2000), (2000, 3000))
     assert best_pairs(vectors, 3, 777) == [bps.PAIRS.index((11, 25)), bps.PAIRS.index((16, 28))]
     segment.user(tag + 1, vectors)
+
+    # a single best pair at the first and the last pair of every row
+    segment.write(bps.ADDR_SHIFT, 0)
+    segment.write(bps.ADDR_NOISE, 0xFFFF)
+    tag = 0x7030
+    for row in range(bps.BEAMS - 1):
+        for column in (row + 1, bps.BEAMS - 1):
+            vector = strongest_pair(rng, row, column)
+            assert best_pairs([vector], 0, 0xFFFF) == [bps.PAIRS.index((row, column))]
+            segment.user(tag, [vector])
+            tag += 1
     return [segment]
 
 
@@ -541,6 +561,14 @@ def case_egress(rng):
         segment.user(0xB000 + index, channel_user(rng, 1, rng.randint(4000, 30000)))
         for _ in range(rng.randint(1, 4)):
             segment.read(rng.randrange(6))
+
+    # users that close back to back behind a full queue, each with its own
+    # noise, so that two closed contexts wait for a credit together
+    for _ in range(4):
+        segment.read(bps.ADDR_ID)
+    for index, noise in enumerate((0x0100, 0xF000, 0x0800, 0xC000)):
+        segment.write(bps.ADDR_NOISE, noise)
+        segment.user(0xB100 + index, channel_user(rng, 1, rng.randint(1000, 3000)))
     segment.read_all()
     return [segment]
 
@@ -626,13 +654,13 @@ CASES = [
     ("exponent", case_exponent, 0x5EED_0006,
      "exponent boundaries, e = 0 and 15, NOISE = 65535, largest metric"),
     ("ties", case_ties, 0x5EED_0007,
-     "equal metrics, equal beams, pairs tied across lanes and words"),
+     "ties across lanes and words, best pair at both ends of every row"),
     ("latency", case_latency, 0x5EED_0008,
      "one single-vector user into an idle block"),
     ("reset", case_reset, 0x5EED_0009,
      "three segments separated by resets"),
     ("egress", case_egress, 0x5EED_000A,
-     "single-vector users with reads after every vector"),
+     "reads after every user, closed users waiting for a credit"),
     ("random", case_random, 0x5EED_000B,
      "seeded mix of all packets, reserved header bits set"),
 ]

@@ -74,6 +74,8 @@ if {[info exists ::env(BPS_CORNER)]} {
   set corner $::env(BPS_CORNER)
   set tag [dict get {slow SS fast FF} $corner]
 
+  # The kit's Liberty has timing groups on output pins, which are harmless
+  suppress_message STA 1212
   set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
   set libraries {}
   foreach vt {LVT RVT SLVT} {

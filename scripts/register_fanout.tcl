@@ -82,6 +82,8 @@ foreach sdc {constraints/bps.sdc constraints/bps_scan.sdc} {
 # Slow corner, functional mode
 # ---------------------------------------------------------------------------
 
+# The kit's Liberty has timing groups on output pins, which are harmless
+suppress_message STA 1212
 set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
 set libraries {}
 foreach vt {LVT RVT SLVT} {
@@ -325,8 +327,18 @@ if {[llength $over_limit]} {
 puts ""
 
 set clones [lsearch -all -inline -not -exact [lmap row $rows {expr {[lindex $row 7] ne "" ? $row : ""}}] ""]
-set format "%-28s  %-62s  %9s  %5s  %9s"
 puts "Clone list: [llength $clones] registers"
+set format "%-28s  %9s  %11s  %9s"
+puts [format $format Copy Registers Loads "Slack out"]
+puts [format $format [string repeat - 28] --------- ----------- ---------]
+foreach kind [lsort -unique [lmap row $clones {lindex $row 7}]] {
+  set members [lsearch -all -inline -index 7 -exact $clones $kind]
+  set loads [lmap row $members {lindex $row 4}]
+  puts [format $format $kind [llength $members] \
+    "[tcl::mathfunc::min {*}$loads] to [tcl::mathfunc::max {*}$loads]" [lowest [lmap row $members {lindex $row 5}]]]
+}
+puts ""
+set format "%-28s  %-62s  %9s  %5s  %9s"
 puts [format $format Copy Register "Pin loads" Loads "Slack out"]
 puts [format $format [string repeat - 28] [string repeat - 62] --------- ----- ---------]
 foreach row [lsort -index 7 [lsort -index 0 $clones]] {

@@ -75,6 +75,8 @@ foreach sdc {constraints/bps.sdc constraints/bps_scan.sdc} {
 # Slow corner, functional mode
 # ---------------------------------------------------------------------------
 
+# The kit's Liberty has timing groups on output pins, which are harmless
+suppress_message STA 1212
 set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
 set libraries {}
 foreach vt {LVT RVT SLVT} {
@@ -244,29 +246,40 @@ puts "Database:    $database"
 puts "Corner:      slow (SS), mode func, [expr {$tree_built ? "propagated clock" : "ideal clock, no tree built"}]"
 puts "Parasitics:  $parasitics"
 puts "Cycle 0 is the correlation word's address cycle. The access stage ends at"
-puts "the read-data registers and is shown for reference only."
+puts "the read-data registers and is shown for reference only. Above worst is"
+puts "a stage's slack less the worst counted stage's. Times in ps."
 puts ""
-set format "%-5s  %-9s  %-32s  %9s  %10s  %s"
-set rule "[string repeat - 5]  [string repeat - 9]  [string repeat - 32]  [string repeat - 9]  [string repeat - 10]  [string repeat - 40]"
-puts [format $format Cycle Stage "Register groups" Endpoints "Slack (ps)" "Worst endpoint"]
-puts $rule
+
 set counted {}
 foreach row $rows {
-  lassign $row stage_cycle stage labels registers timed worst where
-  set label $stage
-  if {$stage_cycle < $first_cycle} {
-    set label "$stage *"
-  } else {
-    lappend counted $worst
+  if {[lindex $row 0] >= $first_cycle} {
+    lappend counted [lindex $row 5]
   }
-  puts [format $format $stage_cycle $label $labels $timed [format %.1f $worst] $where]
+}
+set lowest [tcl::mathfunc::min {*}$counted]
+
+# A reStructuredText simple table, ready for a run record
+set widths {5 9 7 30 9 8 11 60}
+set rule [join [lmap width $widths {string repeat = $width}] "  "]
+set format "%-5s  %-9s  %-7s  %-30s  %9s  %8s  %11s  %s"
+puts $rule
+puts [format $format Cycle Stage Counted "Register groups" Endpoints Slack "Above worst" "Worst endpoint"]
+puts $rule
+foreach row $rows {
+  lassign $row stage_cycle stage labels registers timed worst where
+  if {$stage_cycle >= $first_cycle} {
+    set above [format %.1f [expr {$worst - $lowest}]]
+    set in_rule yes
+  } else {
+    set above "-"
+    set in_rule no
+  }
+  puts [format $format $stage_cycle $stage $in_rule $labels $timed [format %.1f $worst] $above "``$where``"]
 }
 puts $rule
-puts "* reference only, not in the balance rule"
 puts ""
 
 set highest [tcl::mathfunc::max {*}$counted]
-set lowest  [tcl::mathfunc::min {*}$counted]
 set spread  [expr {$highest - $lowest}]
 puts [format "Stages counted: %d, worst slack %.1f ps, best stage %.1f ps, spread %.1f ps" \
   [llength $counted] $lowest $highest $spread]

@@ -44,3 +44,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "bps_normalizer"
+text   = ["if (power_any[31]) begin"]
+reason = "a power is a sum of non-negative products that saturates at 2^31 - 1, so bit 31 of a stored power is never set"

@@ -16,7 +16,7 @@ module bps_tb;
   localparam longint WATCHDOG_CYCLES = 2000000;
   localparam int     ERRORS_SHOWN    = 30;
 
-  // Port-visible search latency at four lanes, port interface section 7
+  // Port-visible search latency at LANES = 3, port interface section 7
   localparam int     L_SEL           = 737;
 
   // Results port behaviour
