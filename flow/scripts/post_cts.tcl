@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   set registers 0
   foreach iterm [$net getITerms] {
     if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" \
-        && [string match SDFH* [[$iterm getInst] getMaster] getName]]} {
+        && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
       incr registers
     }
   }
@@ -66,3 +66,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Tree and repair buffers come without supply connections.
+global_connect

@@ -129,4 +129,8 @@ if {[llength $scan_flops]} {
     }
     utl::info FLW 906 "scan: chain $chain has [llength $band] flops"
   }
+
+  # Timing-driven placement adds buffers with no supply connection, and
+  # sign-off's grid check wants every supply pin on its net.
+  global_connect
 }
