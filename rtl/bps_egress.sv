@@ -155,4 +155,18 @@ module bps_egress (
 
   assign rsp_valid = out_valid && !reset;
 
+  // A push into a full queue would lose a selection or a response. The
+  // credit count is meant to make it impossible, whatever the timing of
+  // reads against search starts.
+  queue_overflow : assert property (
+    @(posedge clk) disable iff (reset)
+    4'(count) + 4'(sel_push) + 4'(rsp_push) <= 4'(DEPTH)
+  );
+
+  // Credits never exceed the free entries.
+  credit_bound : assert property (
+    @(posedge clk) disable iff (reset)
+    4'(credits) + 4'(count) <= 4'(DEPTH)
+  );
+
 endmodule
