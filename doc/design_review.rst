@@ -84,7 +84,8 @@ covers it.
      - medium
      - One-hot row and column selects in each lane (16 loads a bit) and
        two exponent copies per lane, listed as planned clones.
-     - register fanout and clone list (not yet run)
+     - register fanout and clone list: failed at placement in run 02
+       (synthesis merged the planned copies), open
    * - R8
      - One clock gate per enable group with its own trunk gives 84 ps of
        skew at 72 gates on this kit, over the 80 ps limit.
@@ -107,7 +108,8 @@ covers it.
      - medium
      - Lane compare and running best merged into one stage, and the stages
        re-cut from the first placed timing until their depths match.
-     - per-stage slack table (not yet run)
+     - per-stage slack table: failed at placement in run 02 (spread
+       315.5 ps), open
    * - S1
      - A configuration read and a search both claim the last output-queue
        entry. The read did not count against the free entries until its
@@ -116,8 +118,9 @@ covers it.
      - One credit count at the egress. A read and a search each take a
        credit when they start, a search wins a tie in the same cycle, and
        a credit returns when its entry drains.
-     - test=egress, and the credit rules of the Ozona-BPS port interface,
-       section 4.4
+     - test=egress, and the egress assertions that no push meets a full
+       queue and that credits never exceed the free entries, which every
+       bench run checks
    * - S2
      - Insertion delay had only an upper limit, so ports signed off
        against this block's mean clock could fail against a neighbour
@@ -132,7 +135,8 @@ covers it.
 ========
 
 The testbench runs and the floorplan check run in CI on every landing. The
-register fanout and clone list, the clock insertion and skew script and the
-per-stage slack table need a placed or routed database, and none of them
-has been run yet. Until they pass, the matching targets stand in the list
-of open sign-off items.
+per-stage slack table and the register fanout script were run on the
+placed database of run 02 and both failed, so R7 and R10 stay open in the
+list of open sign-off items until a re-cut design passes them. The clock
+insertion and skew script needs a built clock tree and has not been run on
+one yet, so R8 and S2 are not yet covered by a measurement.

@@ -9,22 +9,44 @@ set dbu   [$block getDbUnitsPerMicron]
 # SRAM clock pins
 # ---------------------------------------------------------------------------
 
-# Each SRAM clock pin joins the leaf net of the nearest tree buffer, so that
-# it is clocked with the registers around it.
+# Each SRAM clock pin joins the nearest net of the ungated tree that clocks
+# registers or clock gates, so that it is clocked with the logic around it.
+# Nets behind a clock gate are passed over, since the SRAM would stop with
+# that gate. The south centre holds only gated logic, so there the SRAM
+# shares the net that feeds the local clock gates.
+set ungated {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend ungated $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+
 set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
+foreach net $ungated {
   set registers 0
   foreach iterm [$net getITerms] {
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" \
-        && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "CLK" \
+        && [regexp {^(SDFH|ICG)} [[[$iterm getInst] getMaster] getName]]} {
       incr registers
     }
   }
-  if {$registers} {
-    lassign [$inst getLocation] x y
-    lappend leaves [list $net $x $y]
+  if {!$registers} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend leaves [list $net $x $y]
+    }
   }
 }
 
