@@ -149,3 +149,32 @@ resume-route:
 
 resume-finish:
 	$(ORFS) do-finish
+
+# ---------------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------------
+
+# Rebuilds from the RTL to GDS, runs the sign-off command on the final
+# database, then the project's own checks of the targets that the command
+# does not measure. Every step runs, and the target fails if any failed.
+OWN_CHECKS = check-final slvt-share stage-slack register-fanout clock-tree scan-shift reset-xcheck
+
+.PHONY: signoff own-checks check-final
+
+check-final:
+	openroad -exit -no_init -threads $(NUM_CORES) -python scripts/check_floorplan.py \
+	  $(RESULTS)/6_final.odb flow/config.mk
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check DB=$(RESULTS)/6_final.odb || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+signoff: finish
+	@status=0; \
+	signoff run signoff/bps.toml -j $(SIGNOFF_JOBS) --out build/signoff/bps || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
