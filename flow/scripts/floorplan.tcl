@@ -71,9 +71,25 @@ if {[llength $input_buffer] != 1 || [dict size $context] != 4} {
   utl::error FLW 912 "floorplan: expected one fakeram_256x64 and four fakeram7_64x256"
 }
 
-proc place_sram {inst x y orientation} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# The SRAM pins sit on M4 at the macro's own pitch, which need not match the
+# block's M4 tracks. Each SRAM is moved by less than one track pitch, away
+# from the core edge it abuts, until its first read-data pin lies on a track.
+# Off-track pins left the router unable to reach them cleanly.
+proc place_sram {inst x y orientation away} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+
+  set grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count pitch
+  set pin    [[$inst findITerm {rd_out[0]}] getBBox]
+  set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set offset [expr {($centre - $origin) % $pitch}]
+  if {$offset} {
+    set shift [expr {$away eq "down" ? -$offset : $pitch - $offset}]
+    lassign [$inst getLocation] lx ly
+    $inst setLocation $lx [expr {$ly + $shift}]
+  }
   $inst setPlacementStatus FIRM
   utl::info FLW 913 [format "floorplan: %s %s at %.3f %.3f" [$inst getName] $orientation \
     [expr {double([lindex [$inst getLocation] 0]) / $dbu}] [expr {double([lindex [$inst getLocation] 1]) / $dbu}]]
@@ -81,7 +97,7 @@ proc place_sram {inst x y orientation} {
 
 set buffer_master [[lindex $input_buffer 0] getMaster]
 set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
-place_sram [lindex $input_buffer 0] $core_x0 [expr {$core_y1 - $buffer_height}] MY
+place_sram [lindex $input_buffer 0] $core_x0 [expr {$core_y1 - $buffer_height}] MY down
 
 set sram_master [[dict get $context 0,0] getMaster]
 set sram_width  [expr {double([$sram_master getWidth]) / $dbu}]
@@ -91,10 +107,10 @@ set west_x      [expr {$centre - $::env(BPS_CHANNEL) / 2.0 - $sram_width}]
 set east_x      [expr {$centre + $::env(BPS_CHANNEL) / 2.0}]
 set north_y     [expr {$core_y1 - $sram_height}]
 
-place_sram [dict get $context 0,0] $west_x $north_y  MY
-place_sram [dict get $context 0,1] $east_x $north_y  R0
-place_sram [dict get $context 1,0] $west_x $core_y0  R180
-place_sram [dict get $context 1,1] $east_x $core_y0  MX
+place_sram [dict get $context 0,0] $west_x $north_y  MY   down
+place_sram [dict get $context 0,1] $east_x $north_y  R0   down
+place_sram [dict get $context 1,0] $west_x $core_y0  R180 up
+place_sram [dict get $context 1,1] $east_x $core_y0  MX   up
 
 # ---------------------------------------------------------------------------
 # Halos

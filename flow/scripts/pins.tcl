@@ -25,7 +25,12 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -region left:*  -pin_names $west
 set_io_pin_constraint -region right:* -pin_names $east
 
-# The clock enters at the middle of the south edge, below the centre channel.
-set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+# The clock enters at the middle of the south edge, below the centre channel,
+# on a vertical track of its layer so that the router reaches it on grid.
+set clock_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]]
+lassign [$clock_grid getGridPatternX 0] clock_origin clock_count clock_pitch
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre [expr {$clock_origin + round(double($centre - $clock_origin) / $clock_pitch) * $clock_pitch}]
+set centre [expr {double($centre) / $dbu}]
 place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $centre 0] \
   -pin_size {0.024 0.5}
