@@ -57,3 +57,24 @@ Open after this run
   gates placed and balanced with the register sinks, and a feed for the south
   SRAMs, before the next pass.
 - Stage balance and register fanout as in run 02.
+
+Detailed route
+==============
+
+Detailed routing stopped after its first iteration (31 minutes on eight
+threads, 23.6 GB peak)::
+
+    Completing 100% with 54340 violations.
+    Error: net8417 1 pin not visited #guides = 46
+    [ERROR DRT-0206] checkConnectivity error.
+
+The router had warned at the start that no track passes through the centre
+of any SRAM read-data pin (DRT-0419) and that the clock port has no pin on
+the routing grid (DRT-0421). The database showed why: the M4 tracks lie at
+12 + 48k nm, while the first read-data pin of the north SRAMs was centred at
+99,330 nm (6 nm off) and of the south SRAMs at 48,900 nm (24 nm off), and
+the clock pin's centre was off the M5 tracks. The floorplan hook now moves
+each SRAM by under one pitch, away from its core edge, so that its pins lie
+on tracks, and the pin hook snaps the clock pin to an M5 track. The violation
+types of the failed iteration were not written out, so whether the pins were
+the only cause was not shown by this run.

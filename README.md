@@ -8,7 +8,8 @@ macro on ASAP7 at 1.125 GHz with five SRAMs, built from hand-written
 SystemVerilog with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 The block is **not signed off**. The RTL, bench and placed design are in
-place. The clock tree, routing and a whole sign-off run are still open.
+place, and a first clock tree and global route have been built (run 03).
+Detailed routing, GDS and a whole sign-off run are still open.
 
 ![placed layout](runs/layout_place.png)
 
@@ -27,10 +28,11 @@ records in `runs/`.
 | Bit-exact selections | every word | 11 of 11 runs pass | bench |
 | Cells | about 50,000 (LANES 3 to 6) | 58,859 less buffers at LANES = 3 | run01, run02 |
 | Outline | about 1.4:1 at 54% | core 202.1 x 143.9 um (1.40:1), 54.4% | run02 |
-| Clock insertion, skew | at most 350 ps, 80 ps | not yet measured | |
-| SLVT share | at most 32% | not yet measured | |
-| Stage balance | within 133 ps | not yet measured | |
-| Search-register fanout | at most 24 | not yet measured | |
+| Clock insertion, skew | at most 350 ps, 80 ps | 441.1 ps, 93.0 ps at the slow corner (miss) | run03 |
+| Mean insertion window | 300 +- 25 ps slow; fast not yet agreed | 357.1 ps slow, 206.0 ps fast (miss) | run03 |
+| SLVT share | at most 32% | 6.03% of placed cells | run02 |
+| Stage balance | within 133 ps | spread 315.5 ps at placement (miss) | run02 |
+| Search-register fanout | at most 24 | 187 registers over, most 1,537 loads at placement (miss) | run02 |
 | Static IR drop | at most 3% per rail | not yet measured | |
 | Setup and hold, every mode and corner | no negative slack | not yet measured | |
 | DRC, LVS, antennas | clean | not yet measured | |
@@ -48,10 +50,15 @@ Closed:
   placed database.
 
 Open:
-- Clock tree, routing, GDS and the whole sign-off run.
-- The project's own scripts for clock insertion and skew, stage balance,
-  fanout and clone list, SLVT share, scan shift and the four-state reset
-  simulation.
+- Detailed routing (run 03 stopped with DRT-0206; SRAM and clock pins were
+  off the routing tracks, now corrected), GDS and the whole sign-off run.
+- Clock insertion, skew and the agreed mean window (run 03 misses all three).
+- Stage balance and search-register fanout (run 02 misses both).
+- The scan shift simulation through every chain.
+
+Own checks written and run: floorplan check (CI), SLVT share, per-stage
+slack table, register fanout with the clone list, clock insertion and skew,
+four-state reset simulation in Icarus, and the bench at LANES 3 to 6.
 
 ## Building and testing
 
@@ -68,6 +75,9 @@ Other entry points:
 | `make resume-cts`, `resume-route`, `resume-finish` | restart from the saved database of the stage before |
 | `make early` | sign-off's early checks on the placed database |
 | `make check-floorplan` | floorplan, pin, macro, supply and scan-chain check |
+| `make signoff` | rebuilds to GDS, runs `signoff run` and every own check |
+| `make slvt-share`, `stage-slack`, `register-fanout`, `clock-tree` | own checks on a database (`DB=`) |
+| `make reset-xcheck`, `lanes-check`, `mutants`, `coverage` | own simulations and sign-off subsets |
 
 ## Required tools
 
