@@ -88,6 +88,7 @@ proc place_sram {inst x y orientation away} {
   if {$offset} {
     set shift [expr {$away eq "down" ? -$offset : $pitch - $offset}]
     lassign [$inst getLocation] lx ly
+    $inst setPlacementStatus PLACED
     $inst setLocation $lx [expr {$ly + $shift}]
   }
   $inst setPlacementStatus FIRM
