@@ -178,3 +178,13 @@ signoff: finish
 	signoff run signoff/bps.toml -j $(SIGNOFF_JOBS) --out build/signoff/bps || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Scan shift simulation
+# ---------------------------------------------------------------------------
+
+.PHONY: scan-shift
+
+scan-shift:
+	$(CHECK_DB)
+	scripts/scan_shift.sh --db $(DB) --out $(CHECKS)/scan_shift
