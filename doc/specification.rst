@@ -158,6 +158,13 @@ never exceeds 15, and fits 4 bits. The noise register is 16 bits wide, so
 n' = n >> e is at most 2^16 - 1 at every exponent and the lane operands stay
 exact without saturation.
 
+The 17-bit saturation of a correlation part is reached only on the positive
+side. Rounding half up can lift a part one above the larger of its two
+powers, for example a real part of 65,536 at e = 0 with both powers at
+65,535, and the saturated part is then 65,535. Below zero rounding only
+gives magnitude away, so a part never falls under -2^16 and the negative
+clamp is never reached by any input.
+
 The operands n' + p_i' and n' + p_j' are at most 2 x (2^16 - 1) = 131,070,
 which needs 17 bits unsigned. Their product is at most 131,070^2 =
 17,179,344,900, below 2^34 = 17,179,869,184. With each correlation part at
