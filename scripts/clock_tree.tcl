@@ -13,11 +13,8 @@ if {![info exists ::clock_tree_guarded]} {
   exit 0
 }
 
-proc give_up {message} {
-  puts "ERROR: $message"
-  puts "clock_tree: FAIL (could not run)"
-  exit 2
-}
+source [file join [file dirname [info script]] check_common.tcl]
+set check_name clock_tree
 
 # ---------------------------------------------------------------------------
 # Options
@@ -26,26 +23,9 @@ proc give_up {message} {
 # The fast corner's mean has no agreed figure until the integration notes
 # publish one, so --fast-mean is empty by default and counts as a miss.
 set usage {tclsh scripts/clock_tree.tcl --db DATABASE [--spef-slow FILE] [--spef-fast FILE] [--insertion PS] [--skew PS] [--slow-mean PS] [--fast-mean PS] [--tolerance PS]}
-set options [dict create --db "" --spef-slow "" --spef-fast "" \
-  --insertion 350 --skew 80 --slow-mean 300 --fast-mean "" --tolerance 25]
-if {[info exists ::env(BPS_CHECK_ARGS)]} {
-  set words $::env(BPS_CHECK_ARGS)
-} else {
-  set words $argv
-}
-if {[llength $words] % 2} {
-  give_up "options come in pairs: $words"
-}
-foreach {key value} $words {
-  if {![dict exists $options $key]} {
-    give_up "unknown option $key; usage: $usage"
-  }
-  dict set options $key $value
-}
+set options [read_options $usage [dict create --db "" --spef-slow "" --spef-fast "" \
+  --insertion 350 --skew 80 --slow-mean 300 --fast-mean "" --tolerance 25]]
 set database [dict get $options --db]
-if {$database eq "" || ![file isfile $database]} {
-  give_up "no database at '$database'; usage: $usage"
-}
 foreach key {--spef-slow --spef-fast} {
   set file [dict get $options $key]
   if {$file ne "" && ![file isfile $file]} {
@@ -60,11 +40,7 @@ foreach key {--insertion --skew --slow-mean --tolerance} {
 if {[dict get $options --fast-mean] ne "" && ![string is double -strict [dict get $options --fast-mean]]} {
   give_up "--fast-mean '[dict get $options --fast-mean]' is not a number"
 }
-foreach sdc {constraints/bps.sdc constraints/bps_scan.sdc} {
-  if {![file isfile $sdc]} {
-    give_up "$sdc not found: run from the repository root"
-  }
-}
+require_constraints
 
 # ===========================================================================
 # One corner, inside openroad
@@ -72,69 +48,19 @@ foreach sdc {constraints/bps.sdc constraints/bps_scan.sdc} {
 
 if {[info exists ::env(BPS_CORNER)]} {
   set corner $::env(BPS_CORNER)
-  set tag [dict get {slow SS fast FF} $corner]
-
-  # The kit's Liberty has timing groups on output pins, which are harmless
-  suppress_message STA 1212
-  set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
-  set libraries {}
-  foreach vt {LVT RVT SLVT} {
-    lappend libraries \
-      $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
-      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-      $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
-      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-      $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-  }
-  lappend libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_64x256.lib
-  foreach library $libraries {
-    if {![file isfile $library]} {
-      give_up "library $library not found"
-    }
-    read_liberty $library
-  }
-
-  if {[catch {read_db $database} message]} {
-    give_up "read_db $database: $message"
-  }
-  set block [ord::get_db_block]
-  if {$block eq "NULL"} {
-    give_up "$database holds no block"
-  }
-
-  # A built tree has only buffers and inverters on the clock port's net
-  set clock_port [$block findBTerm clk]
-  if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
-    give_up "no clock port clk"
-  }
-  set direct 0
-  foreach iterm [[$clock_port getNet] getITerms] {
-    if {![regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-      incr direct
-    }
-  }
+  read_libraries [dict get {slow SS fast FF} $corner]
+  set block [read_design $database]
+  set direct [unbuffered_clock_pins $block]
   if {$direct} {
     give_up "no clock tree in $database: the clk port drives $direct register, gate or SRAM clock pins directly; give a database from clock tree synthesis on (4_cts.odb or later)"
   }
-
-  set ::env(SIGNOFF_MODE) func
-  set ::clock_tree_built 1
-  read_sdc constraints/bps.sdc
-  read_sdc constraints/bps_scan.sdc
-  set_propagated_clock [all_clocks]
+  read_functional_constraints 1
 
   # The tree is routed on M4 and M5, and the platform's clock wire figure
   # is far above M5's, so the estimate uses M5 as the flow's tree step does.
   source /opt/orfs/flow/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
-  set spef [dict get $options --spef-$corner]
-  if {$spef ne ""} {
-    read_spef $spef
-    puts "MEASURE parasitics SPEF $spef"
-  } else {
-    estimate_parasitics -placement
-    puts "MEASURE parasitics estimated from placement"
-  }
+  puts "MEASURE parasitics [read_parasitics [dict get $options --spef-$corner]]"
 
   # Each sink's early and late arrival of its active edge, in the same way
   # as the arrival that the port budgets count from
@@ -182,7 +108,7 @@ if {[info exists ::env(BPS_CORNER)]} {
 # Every corner, each in its own openroad session
 # ===========================================================================
 
-set ::env(BPS_CHECK_ARGS) $words
+set ::env(BPS_CHECK_ARGS) $options
 set results [dict create]
 foreach corner {slow fast} {
   set ::env(BPS_CORNER) $corner

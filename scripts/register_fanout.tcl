@@ -2,64 +2,21 @@
 # register_fanout.tcl : search register fanout and clone list
 # ===========================================================================
 
-# Started from tclsh, the script runs itself again inside openroad. A run
-# that stops before its verdict line (a Tcl error or a crash) is a failure.
-if {[info commands ::ord::get_db] eq ""} {
-  set ::env(BPS_CHECK_ARGS) $argv
-  set command [list openroad -exit -no_init -no_splash -threads 4 [info script]]
-  if {[catch {open "|$command 2>@stderr" r} channel]} {
-    puts "register_fanout: FAIL (openroad did not start: $channel)"
-    exit 2
-  }
-  set verdict ""
-  while {[gets $channel line] >= 0} {
-    puts $line
-    if {[regexp {^register_fanout: (PASS|FAIL)} $line]} {
-      set verdict $line
-    }
-  }
-  set status 0
-  if {[catch {close $channel} message options]} {
-    lassign [dict get $options -errorcode] kind process code
-    set status [expr {$kind eq "CHILDSTATUS" ? $code : 2}]
-  }
-  if {$verdict eq ""} {
-    puts "register_fanout: FAIL (could not run: openroad stopped with status $status)"
-    exit 2
-  }
-  exit $status
-}
-
-proc give_up {message} {
-  puts "ERROR: $message"
-  puts "register_fanout: FAIL (could not run)"
-  exit 2
-}
+source [file join [file dirname [info script]] check_common.tcl]
+set check_name register_fanout
+run_in_openroad
 
 # ---------------------------------------------------------------------------
 # Options
 # ---------------------------------------------------------------------------
 
 set usage {tclsh scripts/register_fanout.tcl --db DATABASE [--out FOLDER] [--spef FILE] [--limit LOADS] [--count loads|pins]}
-set options [dict create --db "" --out build/checks --spef "" --limit 24 --count loads]
-set words [expr {[info exists ::env(BPS_CHECK_ARGS)] ? $::env(BPS_CHECK_ARGS) : ""}]
-if {[llength $words] % 2} {
-  give_up "options come in pairs: $words"
-}
-foreach {key value} $words {
-  if {![dict exists $options $key]} {
-    give_up "unknown option $key; usage: $usage"
-  }
-  dict set options $key $value
-}
+set options [read_options $usage [dict create --db "" --out build/checks --spef "" --limit 24 --count loads]]
 set database [dict get $options --db]
 set out      [dict get $options --out]
 set spef     [dict get $options --spef]
 set limit    [dict get $options --limit]
 set counting [dict get $options --count]
-if {$database eq "" || ![file isfile $database]} {
-  give_up "no database at '$database'; usage: $usage"
-}
 if {$spef ne "" && ![file isfile $spef]} {
   give_up "no parasitics at '$spef'"
 }
@@ -72,74 +29,19 @@ if {$counting ni {loads pins}} {
 if {[catch {file mkdir $out} message]} {
   give_up "cannot make $out: $message"
 }
-foreach sdc {constraints/bps.sdc constraints/bps_scan.sdc} {
-  if {![file isfile $sdc]} {
-    give_up "$sdc not found: run from the repository root"
-  }
-}
+require_constraints
 
 # ---------------------------------------------------------------------------
 # Slow corner, functional mode
 # ---------------------------------------------------------------------------
 
-# The kit's Liberty has timing groups on output pins, which are harmless
-suppress_message STA 1212
-set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {LVT RVT SLVT} {
-  lappend libraries \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-lappend libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_64x256.lib
-foreach library $libraries {
-  if {![file isfile $library]} {
-    give_up "library $library not found"
-  }
-  read_liberty $library
-}
-
-if {[catch {read_db $database} message]} {
-  give_up "read_db $database: $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  give_up "$database holds no block"
-}
-
-# A built tree has only buffers and inverters on the clock port's net
-set clock_port [$block findBTerm clk]
-if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
-  give_up "no clock port clk"
-}
-set tree_built 1
-foreach iterm [[$clock_port getNet] getITerms] {
-  if {![regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-    set tree_built 0
-  }
-}
-
-set ::env(SIGNOFF_MODE) func
-if {$tree_built} {
-  set ::clock_tree_built 1
-}
-read_sdc constraints/bps.sdc
-read_sdc constraints/bps_scan.sdc
-if {$tree_built} {
-  set_propagated_clock [all_clocks]
-}
+read_libraries SS
+set block [read_design $database]
+set tree_built [expr {[unbuffered_clock_pins $block] == 0}]
+read_functional_constraints $tree_built
 
 source /opt/orfs/flow/platforms/asap7/setRC.tcl
-if {$spef ne ""} {
-  read_spef $spef
-  set parasitics "SPEF $spef"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+set parasitics [read_parasitics $spef]
 
 # ---------------------------------------------------------------------------
 # Search registers and copies

@@ -2,61 +2,18 @@
 # slvt_share.tcl : SLVT share of the standard cells
 # ===========================================================================
 
-# Started from tclsh, the script runs itself again inside openroad. A run
-# that stops before its verdict line (a Tcl error or a crash) is a failure.
-if {[info commands ::ord::get_db] eq ""} {
-  set ::env(BPS_CHECK_ARGS) $argv
-  set command [list openroad -exit -no_init -no_splash -threads 4 [info script]]
-  if {[catch {open "|$command 2>@stderr" r} channel]} {
-    puts "slvt_share: FAIL (openroad did not start: $channel)"
-    exit 2
-  }
-  set verdict ""
-  while {[gets $channel line] >= 0} {
-    puts $line
-    if {[regexp {^slvt_share: (PASS|FAIL)} $line]} {
-      set verdict $line
-    }
-  }
-  set status 0
-  if {[catch {close $channel} message options]} {
-    lassign [dict get $options -errorcode] kind process code
-    set status [expr {$kind eq "CHILDSTATUS" ? $code : 2}]
-  }
-  if {$verdict eq ""} {
-    puts "slvt_share: FAIL (could not run: openroad stopped with status $status)"
-    exit 2
-  }
-  exit $status
-}
-
-proc give_up {message} {
-  puts "ERROR: $message"
-  puts "slvt_share: FAIL (could not run)"
-  exit 2
-}
+source [file join [file dirname [info script]] check_common.tcl]
+set check_name slvt_share
+run_in_openroad
 
 # ---------------------------------------------------------------------------
 # Options
 # ---------------------------------------------------------------------------
 
 set usage {tclsh scripts/slvt_share.tcl --db DATABASE [--limit PERCENT]}
-set options [dict create --db "" --limit 32]
-set words [expr {[info exists ::env(BPS_CHECK_ARGS)] ? $::env(BPS_CHECK_ARGS) : ""}]
-if {[llength $words] % 2} {
-  give_up "options come in pairs: $words"
-}
-foreach {key value} $words {
-  if {![dict exists $options $key]} {
-    give_up "unknown option $key; usage: $usage"
-  }
-  dict set options $key $value
-}
+set options [read_options $usage [dict create --db "" --limit 32]]
 set database [dict get $options --db]
 set limit    [dict get $options --limit]
-if {$database eq "" || ![file isfile $database]} {
-  give_up "no database at '$database'; usage: $usage"
-}
 if {![string is double -strict $limit]} {
   give_up "limit '$limit' is not a number"
 }
@@ -65,13 +22,7 @@ if {![string is double -strict $limit]} {
 # Cell count by threshold voltage
 # ---------------------------------------------------------------------------
 
-if {[catch {read_db $database} message]} {
-  give_up "read_db $database: $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  give_up "$database holds no block"
-}
+set block [read_design $database]
 
 # Taps, fillers and decaps are physical only. ASAP7 gives fillers and
 # decaps the same LEF class, so the names tell them apart.

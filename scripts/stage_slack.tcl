@@ -2,39 +2,9 @@
 # stage_slack.tcl : search pipeline slack per stage
 # ===========================================================================
 
-# Started from tclsh, the script runs itself again inside openroad. A run
-# that stops before its verdict line (a Tcl error or a crash) is a failure.
-if {[info commands ::ord::get_db] eq ""} {
-  set ::env(BPS_CHECK_ARGS) $argv
-  set command [list openroad -exit -no_init -no_splash -threads 4 [info script]]
-  if {[catch {open "|$command 2>@stderr" r} channel]} {
-    puts "stage_slack: FAIL (openroad did not start: $channel)"
-    exit 2
-  }
-  set verdict ""
-  while {[gets $channel line] >= 0} {
-    puts $line
-    if {[regexp {^stage_slack: (PASS|FAIL)} $line]} {
-      set verdict $line
-    }
-  }
-  set status 0
-  if {[catch {close $channel} message options]} {
-    lassign [dict get $options -errorcode] kind process code
-    set status [expr {$kind eq "CHILDSTATUS" ? $code : 2}]
-  }
-  if {$verdict eq ""} {
-    puts "stage_slack: FAIL (could not run: openroad stopped with status $status)"
-    exit 2
-  }
-  exit $status
-}
-
-proc give_up {message} {
-  puts "ERROR: $message"
-  puts "stage_slack: FAIL (could not run)"
-  exit 2
-}
+source [file join [file dirname [info script]] check_common.tcl]
+set check_name stage_slack
+run_in_openroad
 
 # ---------------------------------------------------------------------------
 # Options
@@ -42,97 +12,29 @@ proc give_up {message} {
 
 # The window is 15% of the 888 ps period
 set usage {tclsh scripts/stage_slack.tcl --db DATABASE [--spef FILE] [--window PS]}
-set options [dict create --db "" --spef "" --window 133]
-set words [expr {[info exists ::env(BPS_CHECK_ARGS)] ? $::env(BPS_CHECK_ARGS) : ""}]
-if {[llength $words] % 2} {
-  give_up "options come in pairs: $words"
-}
-foreach {key value} $words {
-  if {![dict exists $options $key]} {
-    give_up "unknown option $key; usage: $usage"
-  }
-  dict set options $key $value
-}
+set options [read_options $usage [dict create --db "" --spef "" --window 133]]
 set database [dict get $options --db]
 set spef     [dict get $options --spef]
 set window   [dict get $options --window]
-if {$database eq "" || ![file isfile $database]} {
-  give_up "no database at '$database'; usage: $usage"
-}
 if {$spef ne "" && ![file isfile $spef]} {
   give_up "no parasitics at '$spef'"
 }
 if {![string is double -strict $window]} {
   give_up "window '$window' is not a number"
 }
-foreach sdc {constraints/bps.sdc constraints/bps_scan.sdc} {
-  if {![file isfile $sdc]} {
-    give_up "$sdc not found: run from the repository root"
-  }
-}
+require_constraints
 
 # ---------------------------------------------------------------------------
 # Slow corner, functional mode
 # ---------------------------------------------------------------------------
 
-# The kit's Liberty has timing groups on output pins, which are harmless
-suppress_message STA 1212
-set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {LVT RVT SLVT} {
-  lappend libraries \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-lappend libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_64x256.lib
-foreach library $libraries {
-  if {![file isfile $library]} {
-    give_up "library $library not found"
-  }
-  read_liberty $library
-}
-
-if {[catch {read_db $database} message]} {
-  give_up "read_db $database: $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  give_up "$database holds no block"
-}
-
-# A built tree has only buffers and inverters on the clock port's net
-set clock_port [$block findBTerm clk]
-if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
-  give_up "no clock port clk"
-}
-set tree_built 1
-foreach iterm [[$clock_port getNet] getITerms] {
-  if {![regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-    set tree_built 0
-  }
-}
-
-set ::env(SIGNOFF_MODE) func
-if {$tree_built} {
-  set ::clock_tree_built 1
-}
-read_sdc constraints/bps.sdc
-read_sdc constraints/bps_scan.sdc
-if {$tree_built} {
-  set_propagated_clock [all_clocks]
-}
+read_libraries SS
+set block [read_design $database]
+set tree_built [expr {[unbuffered_clock_pins $block] == 0}]
+read_functional_constraints $tree_built
 
 source /opt/orfs/flow/platforms/asap7/setRC.tcl
-if {$spef ne ""} {
-  read_spef $spef
-  set parasitics "SPEF $spef"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+set parasitics [read_parasitics $spef]
 
 # ---------------------------------------------------------------------------
 # Register groups
