@@ -28,9 +28,12 @@ module bps_context_store (
   // SRAMs and steering
   // ==========================================================================
 
+  localparam int GROUPS = 16;
+
   // The accumulator only touches the context it owns and the search only a
   // closed one, so the two ports never meet on one SRAM.
   logic [255:0] ram_rdata [2][2];
+  logic [255:0] search_part [2][2];
 
   for (genvar ctx = 0; ctx < 2; ctx++) begin : context_bank
     logic acc_owns;
@@ -56,6 +59,24 @@ module bps_context_store (
         .wdata (acc_wdata),
         .rdata (ram_rdata[ctx][half])
       );
+
+      // Search read-data picks, one register per 16-bit group so that no
+      // pick drives more than 16 multiplexer inputs. A pick is set after a
+      // search read of this SRAM, which matches the registered context
+      // whenever the read-data register loads. The keep attribute stops
+      // synthesis merging the copies.
+      logic search_ctx_q [GROUPS];
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        search_ctx_q <= '{default: srch_en[half] & (srch_ctx == 1'(ctx))};
+      end
+
+      always_comb begin
+        for (int group = 0; group < GROUPS; group++) begin
+          search_part[ctx][half][16 * group +: 16] = {16{search_ctx_q[group]}} & ram_rdata[ctx][half][16 * group +: 16];
+        end
+      end
     end
   end
 
@@ -97,7 +118,6 @@ module bps_context_store (
   // ==========================================================================
 
   logic [1:0] search_read_q;
-  logic       search_ctx_q;
   logic       search_clk0;
   logic       search_clk1;
 
@@ -107,10 +127,6 @@ module bps_context_store (
     end else begin
       search_read_q <= srch_en;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    search_ctx_q <= srch_ctx;
   end
 
   bps_clock_gate search_gate0 (
@@ -128,11 +144,11 @@ module bps_context_store (
   );
 
   always_ff @(posedge search_clk0) begin
-    srch_rdata0 <= ram_rdata[search_ctx_q][0];
+    srch_rdata0 <= search_part[0][0] | search_part[1][0];
   end
 
   always_ff @(posedge search_clk1) begin
-    srch_rdata1 <= ram_rdata[search_ctx_q][1];
+    srch_rdata1 <= search_part[0][1] | search_part[1][1];
   end
 
 endmodule

@@ -2,7 +2,9 @@
 // bps_normalizer.sv : block exponent, scaled powers and noise
 // ============================================================================
 
-module bps_normalizer (
+module bps_normalizer #(
+  parameter int LANES = bps_pkg::LANES
+) (
   input  logic          clk,
   input  logic          reset,
   input  logic          scan_en,
@@ -10,6 +12,7 @@ module bps_normalizer (
   input  logic [1023:0] power,
   input  logic [15:0]   noise,
   output logic [3:0]    exponent,
+  output logic [3:0]    exponent_lane [LANES],
   output logic [511:0]  power_scaled,
   output logic [15:0]   noise_scaled
 );
@@ -51,14 +54,21 @@ module bps_normalizer (
     .gated_clk   (exponent_clk)
   );
 
-  // One exponent copy per power shifter, and one for the noise
-  logic [3:0] shift_power [32];
-  logic [3:0] shift_noise;
+  // Exponent copies: one for the selection word, one per lane, three per
+  // power shifter and three for the noise shifter, each driving at most
+  // eight multiplexers. The keep attribute stops synthesis merging them.
+  localparam int POWER_COPIES = 3;
+  localparam int NOISE_COPIES = 3;
 
+  logic [3:0] shift_power [32 * POWER_COPIES];
+  logic [3:0] shift_noise [NOISE_COPIES];
+
+  (* keep *)
   always_ff @(posedge exponent_clk) begin
-    exponent    <= exponent_next;
-    shift_power <= '{default: exponent_next};
-    shift_noise <= exponent_next;
+    exponent      <= exponent_next;
+    exponent_lane <= '{default: exponent_next};
+    shift_power   <= '{default: exponent_next};
+    shift_noise   <= '{default: exponent_next};
   end
 
   // ==========================================================================
@@ -84,7 +94,9 @@ module bps_normalizer (
     .gated_clk   (scale_clk)
   );
 
-  // Staged shift; bits above 15 + e are zero because e covers the largest power
+  // Staged shift; bits above 15 + e are zero because e covers the largest
+  // power. Bit k of every step takes its select from copy k / 8 of that
+  // power's exponent copies.
   logic [22:0] power_shift8 [32];
   logic [18:0] power_shift4 [32];
   logic [16:0] power_shift2 [32];
@@ -92,10 +104,57 @@ module bps_normalizer (
 
   always_comb begin
     for (int q = 0; q < 32; q++) begin
-      power_shift8[q] = shift_power[q][3] ? power[32 * q + 8 +: 23] : power[32 * q +: 23];
-      power_shift4[q] = shift_power[q][2] ? power_shift8[q][22:4] : power_shift8[q][18:0];
-      power_shift2[q] = shift_power[q][1] ? power_shift4[q][18:2] : power_shift4[q][16:0];
-      power_shift1[q] = shift_power[q][0] ? power_shift2[q][16:1] : power_shift2[q][15:0];
+      for (int k = 0; k < 23; k++) begin
+        power_shift8[q][k] = shift_power[POWER_COPIES * q + k / 8][3] ? power[32 * q + 8 + k] : power[32 * q + k];
+      end
+      for (int k = 0; k < 19; k++) begin
+        power_shift4[q][k] = shift_power[POWER_COPIES * q + k / 8][2] ? power_shift8[q][k + 4] : power_shift8[q][k];
+      end
+      for (int k = 0; k < 17; k++) begin
+        power_shift2[q][k] = shift_power[POWER_COPIES * q + k / 8][1] ? power_shift4[q][k + 2] : power_shift4[q][k];
+      end
+      for (int k = 0; k < 16; k++) begin
+        power_shift1[q][k] = shift_power[POWER_COPIES * q + k / 8][0] ? power_shift2[q][k + 1] : power_shift2[q][k];
+      end
+    end
+  end
+
+  // The noise term is unsigned, so each step fills from the top with zeros
+  logic [23:0] noise_in8;
+  logic [19:0] noise_in4;
+  logic [17:0] noise_in2;
+  logic [16:0] noise_in1;
+  logic [15:0] noise_shift8;
+  logic [15:0] noise_shift4;
+  logic [15:0] noise_shift2;
+  logic [15:0] noise_shift1;
+
+  assign noise_in8 = 24'(noise);
+  assign noise_in4 = 20'(noise_shift8);
+  assign noise_in2 = 18'(noise_shift4);
+  assign noise_in1 = 17'(noise_shift2);
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      noise_shift8[k] = shift_noise[k / 6][3] ? noise_in8[k + 8] : noise_in8[k];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      noise_shift4[k] = shift_noise[k / 6][2] ? noise_in4[k + 4] : noise_in4[k];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      noise_shift2[k] = shift_noise[k / 6][1] ? noise_in2[k + 2] : noise_in2[k];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      noise_shift1[k] = shift_noise[k / 6][0] ? noise_in1[k + 1] : noise_in1[k];
     end
   end
 
@@ -103,7 +162,7 @@ module bps_normalizer (
     for (int q = 0; q < 32; q++) begin
       power_scaled[16 * q +: 16] <= power_shift1[q];
     end
-    noise_scaled <= noise >> shift_noise;
+    noise_scaled <= noise_shift1;
   end
 
 endmodule

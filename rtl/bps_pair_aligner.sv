@@ -8,8 +8,8 @@ module bps_pair_aligner #(
   input  logic                  clk,
   input  logic                  scan_en,
   input  logic                  align_enable,
-  input  logic [1:0]            first_slot,
-  input  logic                  first_parity,
+  input  logic [1:0]            first_slot   [LANES],
+  input  logic                  first_parity [LANES],
   input  logic [255:0]          read_data0,
   input  logic [255:0]          read_data1,
   output logic [LANES*64-1:0]   entry
@@ -32,23 +32,14 @@ module bps_pair_aligner #(
   // ==========================================================================
 
   // Lane r takes position first_slot + r of the two words read this cycle.
-  // Source index 4 * b + q is SRAM b, entry q.
+  // Source index 4 * b + q is SRAM b, entry q. Each lane decodes its own
+  // copy of the slot and parity.
   logic [7:0] source_hit [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int source = 0; source < 8; source++) begin
-        source_hit[lane][source] = (int'(first_slot) + lane) == (4 * ((source / 4) ^ int'(first_parity)) + source % 4);
-      end
-    end
-  end
-
-  logic [7:0] source_select [LANES][COPIES];
-
-  always_ff @(posedge align_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int copy = 0; copy < COPIES; copy++) begin
-        source_select[lane][copy] <= source_hit[lane];
+        source_hit[lane][source] = (int'(first_slot[lane]) + lane) == (4 * ((source / 4) ^ int'(first_parity[lane])) + source % 4);
       end
     end
   end
@@ -57,19 +48,32 @@ module bps_pair_aligner #(
   // Entry multiplexers
   // ==========================================================================
 
-  logic [LANES*64-1:0] entry_next;
+  // Each lane holds its selects in its own array, because synthesis turns a
+  // multi-dimensional register array into a memory and drops its keep
+  // attribute. The keep attribute stops synthesis merging the copies.
+  wire [LANES*64-1:0] entry_next;
 
-  always_comb begin
-    entry_next = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_select
+    logic [7:0]  source_select [COPIES];
+    logic [63:0] lane_entry;
+
+    (* keep *)
+    always_ff @(posedge align_clk) begin
+      source_select <= '{default: source_hit[lane]};
+    end
+
+    always_comb begin
+      lane_entry = '0;
       for (int copy = 0; copy < COPIES; copy++) begin
         for (int source = 0; source < 4; source++) begin
-          entry_next[64 * lane + 16 * copy +: 16] = entry_next[64 * lane + 16 * copy +: 16]
-            | ({16{source_select[lane][copy][source]}} & read_data0[64 * source + 16 * copy +: 16])
-            | ({16{source_select[lane][copy][4 + source]}} & read_data1[64 * source + 16 * copy +: 16]);
+          lane_entry[16 * copy +: 16] = lane_entry[16 * copy +: 16]
+            | ({16{source_select[copy][source]}} & read_data0[64 * source + 16 * copy +: 16])
+            | ({16{source_select[copy][4 + source]}} & read_data1[64 * source + 16 * copy +: 16]);
         end
       end
     end
+
+    assign entry_next[64 * lane +: 64] = lane_entry;
   end
 
   always_ff @(posedge align_clk) begin

@@ -205,8 +205,10 @@ module bps_search #(
   logic [BEST_STAGE:0] read_valid;
   logic [BEST_STAGE:0] read_first;
   logic [BEST_STAGE:0] read_last;
-  logic [1:0] read_slot   [2];
-  logic       read_parity [2];
+  logic [1:0] read_slot;
+  logic       read_parity;
+  logic [1:0] lane_slot   [LANES];
+  logic       lane_parity [LANES];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -219,10 +221,16 @@ module bps_search #(
   always_ff @(posedge clk) begin
     read_first     <= {read_first[BEST_STAGE-1:0], next_base == 9'd0};
     read_last      <= {read_last[BEST_STAGE-1:0], issue_last};
-    read_slot[0]   <= next_base[1:0];
-    read_parity[0] <= next_word[0];
-    read_slot[1]   <= read_slot[0];
-    read_parity[1] <= read_parity[0];
+    read_slot      <= next_base[1:0];
+    read_parity    <= next_word[0];
+  end
+
+  // One slot and parity copy per lane for the entry selects. The keep
+  // attribute stops synthesis merging the copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    lane_slot   <= '{default: read_slot};
+    lane_parity <= '{default: read_parity};
   end
 
   // ==========================================================================
@@ -262,6 +270,7 @@ module bps_search #(
   // ==========================================================================
 
   logic [3:0]   exponent;
+  logic [3:0]   exponent_lane [LANES];
   logic [511:0] power_scaled;
   logic [15:0]  noise_scaled;
 
@@ -273,6 +282,7 @@ module bps_search #(
     .power        ({power_high, power_low}),
     .noise        (active_noise),
     .exponent     (exponent),
+    .exponent_lane(exponent_lane),
     .power_scaled (power_scaled),
     .noise_scaled (noise_scaled)
   );
@@ -281,9 +291,9 @@ module bps_search #(
   // Lane feed
   // ==========================================================================
 
-  // Pair index of each lane, presented to the lanes ALIGN cycles after the
-  // address cycle
-  logic [8:0] lane_pair  [LANES];
+  // Pair index of each lane, registered in the lane's block ALIGN cycles
+  // after the address cycle
+  logic [8:0] pair_next  [LANES];
   logic       lane_valid [LANES];
 
   logic [LANES*64-1:0] lane_entry;
@@ -301,9 +311,9 @@ module bps_search #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_pair[lane] <= next_base + 9'(lane);
+        pair_next[lane] = next_base + 9'(lane);
       end
     end
 
@@ -311,9 +321,10 @@ module bps_search #(
     // held in four copies per lane, each driving 16 multiplexers.
     logic [3:0] word_select [LANES];
 
+    (* keep *)
     always_ff @(posedge clk) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        word_select[lane] <= {4{read_parity[1]}};
+        word_select[lane] <= {4{lane_parity[lane]}};
       end
     end
 
@@ -345,9 +356,9 @@ module bps_search #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_pair[lane] <= read_base + 9'(lane);
+        pair_next[lane] = read_base + 9'(lane);
       end
     end
 
@@ -357,8 +368,8 @@ module bps_search #(
       .clk          (clk),
       .scan_en      (scan_en),
       .align_enable (busy),
-      .first_slot   (read_slot[1]),
-      .first_parity (read_parity[1]),
+      .first_slot   (lane_slot),
+      .first_parity (lane_parity),
       .read_data0   (srch_rdata0),
       .read_data1   (srch_rdata1),
       .entry        (lane_entry)
@@ -375,12 +386,22 @@ module bps_search #(
   logic [4:0]  lane_metric_column [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    // Two pair index copies for the lane's row decode. A register array of
+    // the whole search would become a memory in synthesis and lose its keep
+    // attribute, which stops synthesis merging the copies.
+    logic [8:0] lane_pair [2];
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_pair <= '{default: pair_next[lane]};
+    end
+
     bps_search_lane lane_unit (
       .clk           (clk),
       .scan_en       (scan_en),
       .lane_enable   (busy),
-      .exponent      (exponent),
-      .pair_index    (lane_pair[lane]),
+      .exponent      (exponent_lane[lane]),
+      .pair_index    (lane_pair),
       .pair_valid    (lane_valid[lane]),
       .entry         (lane_entry[64 * lane +: 64]),
       .power_scaled  (power_scaled),

@@ -7,7 +7,7 @@ module bps_search_lane (
   input  logic         scan_en,
   input  logic         lane_enable,
   input  logic [3:0]   exponent,
-  input  logic [8:0]   pair_index,
+  input  logic [8:0]   pair_index [2],
   input  logic         pair_valid,
   input  logic [63:0]  entry,
   input  logic [511:0] power_scaled,
@@ -24,6 +24,9 @@ module bps_search_lane (
 
   localparam int ROWS = 38;
 
+  // Low metric bits finished by a carry-propagate add in tree 2
+  localparam int LOW = 18;
+
   // Invalid pairs carry a metric below every real one (real metrics lie in
   // -2^33 to 2^34 - 1), so they never win and never tie.
   localparam logic [34:0] METRIC_FLOOR = 35'h4_0000_0000;
@@ -36,13 +39,22 @@ module bps_search_lane (
     return 5'(row + 1 - int'(row_start(row)));
   endfunction
 
-  // Rows g and g + 9 of the folded square of a 16-bit value, packed in one vector
-  function automatic logic [34:0] square_row(input logic [15:0] value, input int group);
+  // Operand copy that feeds a product bit, chosen by the other factor's bit
+  function automatic int partner(input int bit_index);
+    return bit_index / 6;
+  endfunction
+
+  // Rows g and g + 9 of the folded square of a 16-bit value, packed in one
+  // vector. Each term v[i] v[j] takes v[i] from copy partner(j) and v[j] from
+  // copy partner(i), which spreads every bit's loads over the three copies.
+  function automatic logic [34:0] square_row(input logic [2:0][15:0] value, input int group);
     logic [34:0] row;
     row = '0;
     for (int i = group; i < 16; i += 9) begin
-      row = row | ({35{value[i]}} & ((35'(value) >> (i + 1)) << (2 * i + 2)));
-      row[2 * i] = value[i];
+      for (int j = i + 1; j < 16; j++) begin
+        row[i + j + 1] = value[partner(j)][i] & value[partner(i)][j];
+      end
+      row[2 * i] = value[0][i];
     end
     return row;
   endfunction
@@ -52,7 +64,7 @@ module bps_search_lane (
     logic [34:0] total;
     total = '0;
     for (int group = 0; group < 9; group++) begin
-      total = total + 2 * ((~square_row(16'hffff, group)) + 35'd1);
+      total = total + 2 * ((~square_row({3{16'hffff}}, group)) + 35'd1);
     end
     return total;
   endfunction
@@ -80,28 +92,32 @@ module bps_search_lane (
     .gated_clk   (lane_clk)
   );
 
-  // Exponent copies, one per shifter group to limit fanout. They follow the
-  // normalizer's register on every lane clock, which holds the search's
-  // exponent from before the first correlation word reaches this lane.
-  logic [3:0] exponent_real;
-  logic [3:0] exponent_imag;
-  logic [3:0] exponent_limit;
+  // Exponent copies, one per six shifter bits and one per range check.
+  // They follow the normalizer's register on every lane clock, which holds
+  // the search's exponent from before the first correlation word reaches
+  // this lane. The keep attribute stops synthesis merging the copies.
+  logic [3:0] exponent_real  [4];
+  logic [3:0] exponent_imag  [4];
+  logic [3:0] exponent_limit [2];
 
+  (* keep *)
   always_ff @(posedge lane_clk) begin
-    exponent_real  <= exponent;
-    exponent_imag  <= exponent;
-    exponent_limit <= exponent;
+    exponent_real  <= '{default: exponent};
+    exponent_imag  <= '{default: exponent};
+    exponent_limit <= '{default: exponent};
   end
 
   // ==========================================================================
   // Pair decode, row
   // ==========================================================================
 
+  // Rows 0 to 15 compare against the first pair index copy, the rest
+  // against the second
   logic [31:0] row_hit;
 
   always_comb begin
     for (int q = 0; q < 31; q++) begin
-      row_hit[q] = (pair_index >= row_start(q)) && (pair_index < row_start(q + 1));
+      row_hit[q] = (pair_index[q / 16] >= row_start(q)) && (pair_index[q / 16] < row_start(q + 1));
     end
     row_hit[31] = 1'b0;
   end
@@ -112,7 +128,7 @@ module bps_search_lane (
 
   always_ff @(posedge lane_clk) begin
     row_decoded   <= row_hit;
-    index_low     <= pair_index[4:0];
+    index_low     <= pair_index[0][4:0];
     valid_decoded <= pair_valid;
   end
 
@@ -161,7 +177,8 @@ module bps_search_lane (
   assign real_part = entry[31:0];
   assign imag_part = entry[63:32];
 
-  // Staged right shift; bits above 16 + e are never needed because e <= 15
+  // Staged right shift; bits above 16 + e are never needed because e <= 15.
+  // Bit k of every step takes its select from exponent copy k / 6.
   logic [23:0] real_shift8;
   logic [19:0] real_shift4;
   logic [17:0] real_shift2;
@@ -171,15 +188,24 @@ module bps_search_lane (
   logic [17:0] imag_shift2;
   logic [16:0] imag_shift1;
 
-  assign real_shift8 = exponent_real[3] ? real_part[31:8] : real_part[23:0];
-  assign real_shift4 = exponent_real[2] ? real_shift8[23:4] : real_shift8[19:0];
-  assign real_shift2 = exponent_real[1] ? real_shift4[19:2] : real_shift4[17:0];
-  assign real_shift1 = exponent_real[0] ? real_shift2[17:1] : real_shift2[16:0];
-
-  assign imag_shift8 = exponent_imag[3] ? imag_part[31:8] : imag_part[23:0];
-  assign imag_shift4 = exponent_imag[2] ? imag_shift8[23:4] : imag_shift8[19:0];
-  assign imag_shift2 = exponent_imag[1] ? imag_shift4[19:2] : imag_shift4[17:0];
-  assign imag_shift1 = exponent_imag[0] ? imag_shift2[17:1] : imag_shift2[16:0];
+  always_comb begin
+    for (int k = 0; k < 24; k++) begin
+      real_shift8[k] = exponent_real[k / 6][3] ? real_part[k + 8] : real_part[k];
+      imag_shift8[k] = exponent_imag[k / 6][3] ? imag_part[k + 8] : imag_part[k];
+    end
+    for (int k = 0; k < 20; k++) begin
+      real_shift4[k] = exponent_real[k / 6][2] ? real_shift8[k + 4] : real_shift8[k];
+      imag_shift4[k] = exponent_imag[k / 6][2] ? imag_shift8[k + 4] : imag_shift8[k];
+    end
+    for (int k = 0; k < 18; k++) begin
+      real_shift2[k] = exponent_real[k / 6][1] ? real_shift4[k + 2] : real_shift4[k];
+      imag_shift2[k] = exponent_imag[k / 6][1] ? imag_shift4[k + 2] : imag_shift4[k];
+    end
+    for (int k = 0; k < 17; k++) begin
+      real_shift1[k] = exponent_real[k / 6][0] ? real_shift2[k + 1] : real_shift2[k];
+      imag_shift1[k] = exponent_imag[k / 6][0] ? imag_shift2[k + 1] : imag_shift2[k];
+    end
+  end
 
   // In range for exponent e when bits 31 down to 16 + e all equal the sign
   logic [14:0] real_equal;
@@ -200,8 +226,8 @@ module bps_search_lane (
   logic [16:0] real_limited;
   logic [16:0] imag_limited;
 
-  assign real_limited = real_fits[exponent_limit] ? real_shift1 : {real_part[31], {16{~real_part[31]}}};
-  assign imag_limited = imag_fits[exponent_limit] ? imag_shift1 : {imag_part[31], {16{~imag_part[31]}}};
+  assign real_limited = real_fits[exponent_limit[0]] ? real_shift1 : {real_part[31], {16{~real_part[31]}}};
+  assign imag_limited = imag_fits[exponent_limit[1]] ? imag_shift1 : {imag_part[31], {16{~imag_part[31]}}};
 
   // ==========================================================================
   // Operands: power fetch and noise loading
@@ -219,19 +245,26 @@ module bps_search_lane (
     end
   end
 
-  logic [16:0] factor_row;
-  logic [16:0] factor_column;
-  logic [16:0] real_norm;
-  logic [16:0] imag_norm;
+  // Every operand bit of the multiplier tree feeds up to 17 products, so
+  // each operand register is held in three copies. The keep attribute stops
+  // synthesis merging them.
+  logic [16:0] factor_row    [3];
+  logic [16:0] factor_column [3];
+  logic [16:0] real_norm     [3];
+  logic [16:0] imag_norm     [3];
   logic [4:0]  row_tree;
   logic [4:0]  column_tree;
   logic        valid_tree;
 
+  (* keep *)
   always_ff @(posedge lane_clk) begin
-    factor_row    <= noise_scaled + power_row;
-    factor_column <= noise_scaled + power_column;
-    real_norm     <= real_limited;
-    imag_norm     <= imag_limited;
+    factor_row    <= '{default: 17'(noise_scaled) + 17'(power_row)};
+    factor_column <= '{default: 17'(noise_scaled) + 17'(power_column)};
+    real_norm     <= '{default: real_limited};
+    imag_norm     <= '{default: imag_limited};
+  end
+
+  always_ff @(posedge lane_clk) begin
     row_tree      <= row_fetch;
     column_tree   <= column_fetch;
     valid_tree    <= valid_fetch;
@@ -245,29 +278,30 @@ module bps_search_lane (
   // bits. A 17-bit part x = u - s * 2^16 gives x^2 = u^2 - s * u * 2^17 + s * 2^32,
   // so each square becomes a folded 16-bit square (negated), a positive
   // correction row and a sign-dependent constant.
-  logic [15:0] real_magnitude;
-  logic [15:0] imag_magnitude;
-  logic        real_sign;
-  logic        imag_sign;
-
-  assign real_magnitude = real_norm[15:0];
-  assign imag_magnitude = imag_norm[15:0];
-  assign real_sign      = real_norm[16];
-  assign imag_sign      = imag_norm[16];
-
+  // Product bit q + j takes factor_column[q] from copy partner(j) and
+  // factor_row[j] from copy partner(q)
   logic [34:0] level0 [ROWS];
 
   always_comb begin
     for (int q = 0; q < 17; q++) begin
-      level0[q] = {35{factor_column[q]}} & (35'(factor_row) << q);
+      level0[q] = '0;
+      for (int j = 0; j < 17; j++) begin
+        level0[q][q + j] = factor_column[partner(j)][q] & factor_row[partner(q)][j];
+      end
     end
     for (int group = 0; group < 9; group++) begin
-      level0[17 + group] = (~square_row(real_magnitude, group)) & square_row(16'hffff, group);
-      level0[26 + group] = (~square_row(imag_magnitude, group)) & square_row(16'hffff, group);
+      level0[17 + group] = (~square_row({real_norm[2][15:0], real_norm[1][15:0], real_norm[0][15:0]}, group))
+        & square_row({3{16'hffff}}, group);
+      level0[26 + group] = (~square_row({imag_norm[2][15:0], imag_norm[1][15:0], imag_norm[0][15:0]}, group))
+        & square_row({3{16'hffff}}, group);
     end
-    level0[35] = ({35{real_sign}} & 35'(real_magnitude)) << 17;
-    level0[36] = ({35{imag_sign}} & 35'(imag_magnitude)) << 17;
-    level0[37] = NEGATION_CONSTANT - ((35'(real_sign) + 35'(imag_sign)) << 32);
+    level0[35] = '0;
+    level0[36] = '0;
+    for (int b = 0; b < 16; b++) begin
+      level0[35][17 + b] = real_norm[partner(b)][16] & real_norm[1][b];
+      level0[36][17 + b] = imag_norm[partner(b)][16] & imag_norm[1][b];
+    end
+    level0[37] = NEGATION_CONSTANT - ((35'(real_norm[0][16]) + 35'(imag_norm[0][16])) << 32);
   end
 
   logic [34:0] level1 [26];
@@ -322,7 +356,7 @@ module bps_search_lane (
   end
 
   // ==========================================================================
-  // Tree 2: three carry-save levels to one sum and one carry
+  // Tree 2: three carry-save levels, then the low bits' carry-propagate add
   // ==========================================================================
 
   logic [34:0] level6 [4];
@@ -343,29 +377,47 @@ module bps_search_lane (
     level8[1] = compress_carry(level7[0], level7[1], level7[2]);
   end
 
-  logic [34:0] metric_sum;
-  logic [34:0] metric_carry;
-  logic [4:0]  row_add;
-  logic [4:0]  column_add;
-  logic        valid_add;
+  logic [LOW:0] low_total;
+
+  assign low_total = {1'b0, level8[0][LOW-1:0]} + {1'b0, level8[1][LOW-1:0]};
+
+  // metric_sum holds the finished low bits under the upper sum row, and
+  // metric_carry the upper carry row above the low bits' carry out
+  logic [34:0]     metric_sum;
+  logic [35-LOW:0] metric_carry;
+  logic [4:0]      row_add;
+  logic [4:0]      column_add;
+  logic            valid_add [2];
 
   always_ff @(posedge lane_clk) begin
-    metric_sum   <= level8[0];
-    metric_carry <= level8[1];
+    metric_sum   <= {level8[0][34:LOW], low_total[LOW-1:0]};
+    metric_carry <= {level8[1][34:LOW], low_total[LOW]};
     row_add      <= row_reduce;
     column_add   <= column_reduce;
-    valid_add    <= valid_reduce;
+  end
+
+  // One valid copy gates the low bits and the other the high bits
+  (* keep *)
+  always_ff @(posedge lane_clk) begin
+    valid_add <= '{default: valid_reduce};
   end
 
   // ==========================================================================
   // Final add
   // ==========================================================================
 
+  // High bits: sum row plus carry row plus the carry out of the low bits,
+  // in one adder with the carry in on an extra low bit
+  logic [35-LOW:0] high_total;
+
+  assign high_total = {metric_sum[34:LOW], 1'b1} + metric_carry;
+
   always_ff @(posedge lane_clk) begin
-    metric        <= valid_add ? metric_sum + metric_carry : METRIC_FLOOR;
-    metric_valid  <= valid_add;
-    metric_row    <= row_add;
-    metric_column <= column_add;
+    metric[LOW-1:0] <= valid_add[0] ? metric_sum[LOW-1:0] : METRIC_FLOOR[LOW-1:0];
+    metric[34:LOW]  <= valid_add[1] ? high_total[35-LOW:1] : METRIC_FLOOR[34:LOW];
+    metric_valid    <= valid_add[1];
+    metric_row      <= row_add;
+    metric_column   <= column_add;
   end
 
 endmodule

@@ -49,15 +49,19 @@ set parasitics [read_parasitics $spef]
 
 # Names are matched with the netlist's escapes removed, for example
 # search.g_lane[0].lane_unit.exponent_limit[2]$_DFF_P_
-set search_pattern {^(search\.|context_store\.(srch_rdata[01]|search_read_q|search_ctx_q)\M)}
+set search_pattern {^(search\.|context_store\.(srch_rdata[01]|search_read_q|context_bank\[\d\]\.sram\[\d\]\.search_ctx_q)\M)}
 
 # Copies that the RTL plans, by family
 set lane {^search\.g_lane\[\d+\]\.lane_unit\.}
 set planned [dict create \
   "exponent, lane"     "${lane}exponent_(real|imag|limit)\\M" \
-  "exponent, shifters" {^search\.normalizer\.(exponent|shift_power|shift_noise)\M} \
+  "exponent, shifters" {^search\.normalizer\.(exponent|exponent_lane|shift_power|shift_noise)\M} \
   "one-hot select"     "${lane}(row_select|column_select)\\M" \
-  "entry select"       {^search\.(g_direct\.word_select|g_aligned\.aligner\.source_select)\M} \
+  "entry select"       {^search\.(g_direct\.word_select|g_aligned\.aligner\.g_select\[\d+\]\.source_select|lane_slot|lane_parity)\M} \
+  "pair index"         {^search\.g_lane\[\d+\]\.lane_pair\M} \
+  "multiplier operand" "${lane}(real_norm|imag_norm|factor_row|factor_column)\\M" \
+  "metric valid"       "${lane}valid_add\\M" \
+  "read-data pick"     {^context_store\.context_bank\[\d\]\.sram\[\d\]\.search_ctx_q\M} \
 ]
 
 # Clones from timing repair or from the project's own cloning carry one of

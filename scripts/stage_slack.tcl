@@ -46,7 +46,7 @@ set lane {^search\.g_lane\[\d+\]\.lane_unit\.}
 set groups [dict create \
   read_data  {^context_store\.srch_rdata[01]\[} \
   align      {^search\.g_aligned\.aligner\.entry\[} \
-  selects    {^search\.(g_aligned\.aligner\.source_select|g_direct\.word_select)\[} \
+  selects    {^search\.(g_aligned\.aligner\.g_select\[\d+\]\.source_select|g_direct\.word_select)\[} \
   decode     "${lane}(row_decoded|index_low|valid_decoded)\\M" \
   fetch      "${lane}(row_select|column_select|row_fetch|column_fetch|valid_fetch)\\M" \
   normalize  "${lane}(real_norm|imag_norm|factor_row|factor_column|row_tree|column_tree|valid_tree)\\M" \
