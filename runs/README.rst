@@ -15,8 +15,14 @@ Run    LANES   Stage reached        WNS (ps)    TNS (ps)   Hold (ps)   Overflow 
 =====  ======  ===================  ==========  =========  ==========  =========  =====  =========
 run01  4       detailed placement   -27.2       -130.9     -23.4       0.194      n/a    9,589
 run02  3       detailed placement   -0.7        -2.9       -23.0       0.194      n/a    8,893
+run03  3       global route         -1.2        n/a        9.4         0          n/a    9,722
+run04  3       detailed placement   -29.2       -306.4     n/a         n/a        n/a    n/a
 =====  ======  ===================  ==========  =========  ==========  =========  =====  =========
 
-Hold is the flow's fast-corner figure before any hold repair, with ideal
-clocks. Overflow is the global placer's final density overflow, not
-routing overflow, which no run has reached yet.
+For runs 01 and 02, hold is the flow's fast-corner figure before any hold
+repair, with ideal clocks, and overflow is the global placer's final density
+overflow. For run 03 the figures are the flow's own after its repair at
+global route (merged mode, both corners), and overflow is routing overflow.
+Run 03's detailed route stopped with DRT-0206, so no DRC count exists yet.
+Run 04's figures are sign-off's functional view at placement; its other
+columns were not read.
