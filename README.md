@@ -17,11 +17,13 @@ Detailed routing, GDS and a whole sign-off run are still open.
 
 The table lists each target of the specification against the latest
 measured figure and the run that produced it. Run names refer to the
-records in `runs/`.
+records in `runs/`. Runs 01 to 03 were made on the RTL before the search
+re-cut (commit 4d89626 and earlier), run 04 on the re-cut RTL of commit
+5f7dd52 and later; the layout picture is from run 02.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888 ps | placed WNS -0.7 ps, TNS -2.9 ps (estimated parasitics, no clock tree) | run02 |
+| Core clock, slow corner | 888 ps | placed WNS -29.2 ps, TNS -306.4 ps (estimated parasitics, no clock tree) | run04 |
 | Sustained rate | at most 528 cycles a vector | 528 (`bench_vector_cycles`) | bench, run02 |
 | Search latency, address to best-pair register | at most 11 cycles | 8 cycles (RTL assertion) | bench |
 | Port-visible latency | 737 cycles (specification) | 737 | bench `test=latency` |
@@ -30,9 +32,9 @@ records in `runs/`.
 | Outline | about 1.4:1 at 54% | core 202.1 x 143.9 um (1.40:1), 54.4% | run02 |
 | Clock insertion, skew | at most 350 ps, 80 ps | 441.1 ps, 93.0 ps at the slow corner (miss) | run03 |
 | Mean insertion window | 300 +- 25 ps slow; fast not yet agreed | 357.1 ps slow, 206.0 ps fast (miss) | run03 |
-| SLVT share | at most 32% | 6.03% of placed cells | run02 |
-| Stage balance | within 133 ps | spread 315.5 ps at placement (miss) | run02 |
-| Search-register fanout | at most 24 | 187 registers over, most 1,537 loads at placement (miss) | run02 |
+| SLVT share | at most 32% | 6.03% of placed cells | run04 |
+| Stage balance | within 133 ps | spread 214.9 ps at placement (miss) | run04 |
+| Search-register fanout | at most 24 | 2 registers over, most 26 loads at placement (miss) | run04 |
 | Static IR drop | at most 3% per rail | not yet measured | |
 | Setup and hold, every mode and corner | no negative slack | not yet measured | |
 | DRC, LVS, antennas | clean | not yet measured | |
@@ -53,7 +55,8 @@ Open:
 - Detailed routing (run 03 stopped with DRT-0206; SRAM and clock pins were
   off the routing tracks, now corrected), GDS and the whole sign-off run.
 - Clock insertion, skew and the agreed mean window (run 03 misses all three).
-- Stage balance and search-register fanout (run 02 misses both).
+- Stage balance and search-register fanout (run 04 misses both, by the
+  align stage and by two registers).
 - The scan shift simulation through every chain.
 
 Own checks written and run: floorplan check (CI), SLVT share, per-stage
