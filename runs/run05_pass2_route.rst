@@ -40,7 +40,8 @@ No overflow on any layer (M2 39.7%, M3 36.9%). After the flow's repair::
 Detailed route
 ==============
 
-Run 03's log held 1,280 DRT-0419 warnings (no track through an SRAM pin)
+Run 03's log held DRT-0419 warnings (no track through an SRAM pin) up to the
+message limit of 1,000
 and a DRT-0421 for the clock port. Run 05's detailed route started with
 none of either. Its first iteration was still running when this record was
 written, so its violation count and the rest of the route are not part of
