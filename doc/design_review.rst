@@ -84,15 +84,16 @@ covers it.
      - medium
      - One-hot row and column selects in each lane (16 loads a bit) and
        two exponent copies per lane, listed as planned clones.
-     - register fanout and clone list: failed at placement in run 02
-       (synthesis merged the planned copies), open
+     - register fanout and clone list: 187 registers over in run 02, 2 over
+       (26 loads at most) in run 04 after the copies were kept apart, open
    * - R8
      - One clock gate per enable group with its own trunk gives 84 ps of
        skew at 72 gates on this kit, over the 80 ps limit.
      - medium
      - Coarse gating (tens of gates), every gated net given to the tree
        builder, and the SRAM clock pins counted in the skew.
-     - clock insertion and skew (not yet run)
+     - clock insertion and skew: skew 72.7 ps at the slow corner in
+       run 05, SRAM clock pins counted, meets the limit
    * - R9
      - With the south SRAMs in R0 and MY, their read data sits at the
        die's south edge, 34.5 um from the central band, adding 15 to
@@ -108,8 +109,8 @@ covers it.
      - medium
      - Lane compare and running best merged into one stage, and the stages
        re-cut from the first placed timing until their depths match.
-     - per-stage slack table: failed at placement in run 02 (spread
-       315.5 ps), open
+     - per-stage slack table: spread 315.5 ps in run 02 and 214.9 ps in
+       run 04 after the re-cut, open
    * - S1
      - A configuration read and a search both claim the last output-queue
        entry. The read did not count against the free entries until its
@@ -129,14 +130,14 @@ covers it.
      - medium
      - An agreed mean insertion of 300 ps with a 25 ps tolerance added to
        every port budget, checked at both limits at every corner.
-     - SDC port budgets, clock insertion and skew (not yet run)
+     - SDC port budgets, clock insertion and skew: mean 349.8 ps at the
+       slow corner in run 05, outside the window, and the fast-corner
+       window not yet agreed, open
 
 2 Status
 ========
 
-The testbench runs and the floorplan check run in CI on every landing. The
-per-stage slack table and the register fanout script were run on the
-placed database of run 02 and both failed, so R7 and R10 stay open in the
-list of open sign-off items until a re-cut design passes them. The clock
-insertion and skew script needs a built clock tree and has not been run on
-one yet, so R8 and S2 are not yet covered by a measurement.
+The testbench runs, the egress assertions and the floorplan check run in CI
+on every landing. R8 is covered by run 05's clock tree. R7, R10 and S2 are
+measured and still miss, so they stand in the list of open sign-off items
+with their figures.

@@ -17,21 +17,21 @@ Detailed routing, GDS and a whole sign-off run are still open.
 
 The table lists each target of the specification against the latest
 measured figure and the run that produced it. Run names refer to the
-records in `runs/`. Runs 01 to 03 were made on the RTL before the search
-re-cut (commit 4d89626 and earlier), run 04 on the re-cut RTL of commit
+records in `runs/`. Runs 01, 02, 03 and 05 were made on the RTL before the
+search re-cut (up to commit e37b3af), run 04 on the re-cut RTL of commit
 5f7dd52 and later; the layout picture is from run 02.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner | 888 ps | placed WNS -29.2 ps, TNS -306.4 ps (estimated parasitics, no clock tree) | run04 |
-| Sustained rate | at most 528 cycles a vector | 528 (`bench_vector_cycles`) | bench, run02 |
+| Sustained rate | at most 528 cycles a vector | 528 (`bench_vector_cycles`) | bench `test=workload` |
 | Search latency, address to best-pair register | at most 11 cycles | 8 cycles (RTL assertion) | bench |
 | Port-visible latency | 737 cycles (specification) | 737 | bench `test=latency` |
 | Bit-exact selections | every word | 11 of 11 runs pass | bench |
 | Cells | about 50,000 (LANES 3 to 6) | 58,859 less buffers at LANES = 3 | run01, run02 |
 | Outline | about 1.4:1 at 54% | core 202.1 x 143.9 um (1.40:1), 54.4% | run02 |
-| Clock insertion, skew | at most 350 ps, 80 ps | 441.1 ps, 93.0 ps at the slow corner (miss) | run03 |
-| Mean insertion window | 300 +- 25 ps slow; fast not yet agreed | 357.1 ps slow, 206.0 ps fast (miss) | run03 |
+| Clock insertion, skew | at most 350 ps, 80 ps | 420.0 ps (miss), 72.7 ps at the slow corner | run05 |
+| Mean insertion window | 300 +- 25 ps slow; fast not yet agreed | 349.8 ps slow, 201.9 ps fast (miss) | run05 |
 | SLVT share | at most 32% | 6.03% of placed cells | run04 |
 | Stage balance | within 133 ps | spread 214.9 ps at placement (miss) | run04 |
 | Search-register fanout | at most 24 | 2 registers over, most 26 loads at placement (miss) | run04 |
@@ -52,16 +52,20 @@ Closed:
   placed database.
 
 Open:
-- Detailed routing (run 03 stopped with DRT-0206; SRAM and clock pins were
-  off the routing tracks, now corrected), GDS and the whole sign-off run.
-- Clock insertion, skew and the agreed mean window (run 03 misses all three).
+- Detailed routing (run 03 stopped with DRT-0206 with the SRAM and clock
+  pins off the routing tracks; run 05, with them on the tracks, had not
+  finished its first iteration at this commit), GDS and the whole sign-off
+  run, and RTL freeze.
+- Clock insertion and the agreed mean window (run 05 misses both; skew
+  meets the limit).
 - Stage balance and search-register fanout (run 04 misses both, by the
   align stage and by two registers).
-- The scan shift simulation through every chain.
 
 Own checks written and run: floorplan check (CI), SLVT share, per-stage
 slack table, register fanout with the clone list, clock insertion and skew,
-four-state reset simulation in Icarus, and the bench at LANES 3 to 6.
+scan shift simulation through all eight chains (placed and clock-tree
+netlists), four-state reset simulation in Icarus, and the bench at LANES 3
+to 6.
 
 ## Building and testing
 
