@@ -44,5 +44,10 @@ Run 03's log held DRT-0419 warnings (no track through an SRAM pin) up to the
 message limit of 1,000
 and a DRT-0421 for the clock port. Run 05's detailed route started with
 none of either. Its first iteration was still running when this record was
-written, so its violation count and the rest of the route are not part of
+written. The router's progress lines compare as follows::
+
+    run 03:  Completing 30% with 23405 violations.
+    run 05:  Completing 40% with 4125 violations.
+
+The final count of that iteration and the rest of the route are not part of
 this record.
