@@ -395,27 +395,37 @@ module bps_accumulator
     .carry (imag_carry)
   );
 
-  logic [33:0] s2_real_sum_q;
-  logic [33:0] s2_real_carry_q;
-  logic [33:0] s2_imag_sum_q;
-  logic [33:0] s2_imag_carry_q;
+  // The low bits of each carry row are always zero (three in the real
+  // tree, two in the imaginary one), so they are not registered.
+  localparam int REAL_CARRY_LOW = 3;
+  localparam int IMAG_CARRY_LOW = 2;
+
+  logic [33:0]                s2_real_sum_q;
+  logic [33:REAL_CARRY_LOW]   s2_real_carry_q;
+  logic [33:0]                s2_imag_sum_q;
+  logic [33:IMAG_CARRY_LOW]   s2_imag_carry_q;
 
   always_ff @(posedge datapath_clk) begin
     s2_real_sum_q   <= real_sum;
-    s2_real_carry_q <= real_carry;
+    s2_real_carry_q <= real_carry[33:REAL_CARRY_LOW];
     s2_imag_sum_q   <= imag_sum;
-    s2_imag_carry_q <= imag_carry;
+    s2_imag_carry_q <= imag_carry[33:IMAG_CARRY_LOW];
     s2_meta_q       <= s1_meta_q;
     s2_shift_q      <= s1_shift_q;
   end
+
+  carry_low_zero : assert property (
+    @(posedge datapath_clk)
+    (real_carry[REAL_CARRY_LOW-1:0] == '0) && (imag_carry[IMAG_CARRY_LOW-1:0] == '0)
+  );
 
   // Carry-propagate add, giving P + 2^(s-1)
   logic [33:0] s3_real_q;
   logic [33:0] s3_imag_q;
 
   always_ff @(posedge datapath_clk) begin
-    s3_real_q <= s2_real_sum_q + s2_real_carry_q;
-    s3_imag_q <= s2_imag_sum_q + s2_imag_carry_q;
+    s3_real_q <= s2_real_sum_q + {s2_real_carry_q, REAL_CARRY_LOW'(0)};
+    s3_imag_q <= s2_imag_sum_q + {s2_imag_carry_q, IMAG_CARRY_LOW'(0)};
     s3_meta_q <= s2_meta_q;
     s3_shift_q <= s2_shift_q;
   end

@@ -86,15 +86,38 @@ module bps_egress (
     logic        pair;
 
     always_ff @(posedge entry_clk) begin
-      word0 <= write_selection[slot] ? sel_word0 : rsp_word;
-      word1 <= sel_word1;
-      pair  <= write_selection[slot];
+      {word0[63:3], word0[1:0]} <= write_selection[slot] ? {sel_word0[63:3], sel_word0[1:0]}
+                                                         : {rsp_word[63:3], rsp_word[1:0]};
+      word1[54:4] <= sel_word1[54:4];
+      pair        <= write_selection[slot];
     end
 
+    // Bit 2 of every type is zero, and a second selection word is a
+    // sign-extended metric above its tag and type 9, so those bits are
+    // rebuilt rather than stored.
+    assign word0[2]          = 1'b0;
+    assign word1[63:55]      = {9{word1[54]}};
+    assign word1[3:0]        = 4'd9;
     assign entry_word0[slot] = word0;
     assign entry_word1[slot] = word1;
     assign entry_pair[slot]  = pair;
   end
+
+  // Only the stored bits of an entry may vary.
+  selection_type_bit : assert property (
+    @(posedge clk) disable iff (reset)
+    sel_push |-> !sel_word0[2]
+  );
+
+  response_type_bit : assert property (
+    @(posedge clk) disable iff (reset)
+    rsp_push |-> !rsp_word[2]
+  );
+
+  word1_format : assert property (
+    @(posedge clk) disable iff (reset)
+    sel_push |-> (sel_word1[3:0] == 4'd9) && (sel_word1[63:55] == {9{sel_word1[54]}})
+  );
 
   // ==========================================================================
   // Output register
@@ -150,8 +173,10 @@ module bps_egress (
   );
 
   always_ff @(posedge out_clk) begin
-    rsp_data <= head_word;
+    {rsp_data[63:3], rsp_data[1:0]} <= {head_word[63:3], head_word[1:0]};
   end
+
+  assign rsp_data[2] = 1'b0;
 
   assign rsp_valid = out_valid && !reset;
 

@@ -78,6 +78,77 @@ module bps_search_lane (
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
+  // The shape of a compressor row: the bits that are the same for every
+  // operand, and their values
+  typedef struct packed {
+    logic [34:0] known;
+    logic [34:0] value;
+  } row_shape_t;
+
+  function automatic row_shape_t shape_sum(input row_shape_t a, input row_shape_t b, input row_shape_t c);
+    logic [34:0] known;
+    known = a.known & b.known & c.known;
+    return {known, (a.value ^ b.value ^ c.value) & known};
+  endfunction
+
+  // A majority is known once two of its inputs are known and equal
+  function automatic row_shape_t shape_carry(input row_shape_t a, input row_shape_t b, input row_shape_t c);
+    logic [34:0] zero_a, zero_b, zero_c;
+    logic [34:0] one_a, one_b, one_c;
+    logic [34:0] majority_zero, majority_one;
+    zero_a        = a.known & ~a.value;
+    zero_b        = b.known & ~b.value;
+    zero_c        = c.known & ~c.value;
+    one_a         = a.known & a.value;
+    one_b         = b.known & b.value;
+    one_c         = c.known & c.value;
+    majority_zero = (zero_a & zero_b) | (zero_a & zero_c) | (zero_b & zero_c);
+    majority_one  = (one_a & one_b) | (one_a & one_c) | (one_b & one_c);
+    return {((majority_zero | majority_one) << 1) | 35'd1, majority_one << 1};
+  endfunction
+
+  // Tree 1's input rows as level0 builds them, reduced level by level as
+  // tree 1 does: each level compresses whole groups of three and passes the
+  // remaining rows on
+  function automatic row_shape_t [5:0] partial_shape();
+    logic [$bits(row_shape_t)-1:0] rows [ROWS];
+    logic [$bits(row_shape_t)-1:0] next [ROWS];
+    row_shape_t [5:0] result;
+    int count;
+    int groups;
+    for (int r = 0; r < ROWS; r++) begin
+      rows[r] = '0;
+      next[r] = '0;
+    end
+    for (int q = 0; q < 17; q++) begin
+      rows[q] = {~(35'h1_ffff << q), 35'd0};
+    end
+    for (int group = 0; group < 9; group++) begin
+      rows[17 + group] = {~square_row({3{16'hffff}}, group), 35'd0};
+      rows[26 + group] = {~square_row({3{16'hffff}}, group), 35'd0};
+    end
+    rows[35] = {~(35'hffff << 17), 35'd0};
+    rows[36] = {~(35'hffff << 17), 35'd0};
+    rows[37] = {35'h0_ffff_ffff, NEGATION_CONSTANT & 35'h0_ffff_ffff};
+    count = ROWS;
+    while (count > 6) begin
+      groups = count / 3;
+      for (int t = 0; t < groups; t++) begin
+        next[2 * t]     = shape_sum(rows[3 * t], rows[3 * t + 1], rows[3 * t + 2]);
+        next[2 * t + 1] = shape_carry(rows[3 * t], rows[3 * t + 1], rows[3 * t + 2]);
+      end
+      for (int r = 3 * groups; r < count; r++) begin
+        next[r - groups] = rows[r];
+      end
+      count = count - groups;
+      for (int r = 0; r < ROWS; r++) begin
+        rows[r] = next[r];
+      end
+    end
+    result = {rows[5], rows[4], rows[3], rows[2], rows[1], rows[0]};
+    return result;
+  endfunction
+
   // ==========================================================================
   // Lane clock
   // ==========================================================================
@@ -97,16 +168,15 @@ module bps_search_lane (
 
   // Rows 0 to 10 compare against the first pair index copy, rows 11 to 21
   // against the second and the rest against the third
-  logic [31:0] row_hit;
+  logic [30:0] row_hit;
 
   always_comb begin
     for (int q = 0; q < 31; q++) begin
       row_hit[q] = (pair_index[q / 11] >= row_start(q)) && (pair_index[q / 11] < row_start(q + 1));
     end
-    row_hit[31] = 1'b0;
   end
 
-  logic [31:0] row_decoded;
+  logic [30:0] row_decoded;
   logic [4:0]  index_low;
   logic        valid_decoded;
 
@@ -129,7 +199,7 @@ module bps_search_lane (
   always_comb begin
     offset = '0;
     row    = '0;
-    for (int q = 0; q < 32; q++) begin
+    for (int q = 0; q < 31; q++) begin
       offset = offset | ({5{row_decoded[q]}} & column_offset(q));
       row    = row | ({5{row_decoded[q]}} & 5'(q));
     end
@@ -137,7 +207,7 @@ module bps_search_lane (
 
   assign column = index_low + offset;
 
-  logic [31:0] row_select;
+  logic [30:0] row_select;
   logic [31:0] column_select;
   logic [4:0]  row_fetch;
   logic [4:0]  column_fetch;
@@ -161,8 +231,10 @@ module bps_search_lane (
   always_comb begin
     power_row    = '0;
     power_column = '0;
-    for (int q = 0; q < 32; q++) begin
+    for (int q = 0; q < 31; q++) begin
       power_row    = power_row | ({16{row_select[q]}} & power_scaled[16 * q +: 16]);
+    end
+    for (int q = 0; q < 32; q++) begin
       power_column = power_column | ({16{column_select[q]}} & power_scaled[16 * q +: 16]);
     end
   end
@@ -265,13 +337,37 @@ module bps_search_lane (
     level5[5] = level4[7];
   end
 
+  // Bits of tree 1's output rows that the rows' shape fixes are not
+  // registered, since a flop that always holds a constant serves no
+  // function. partial_shape() finds them.
+  localparam row_shape_t [5:0] PARTIAL_SHAPE = partial_shape();
+
   logic [34:0] partial_sum [6];
   logic [4:0]  row_reduce;
   logic [4:0]  column_reduce;
   logic        valid_reduce;
 
+  for (genvar r = 0; r < 6; r++) begin : g_partial_row
+    for (genvar b = 0; b < 35; b++) begin : g_partial_bit
+      if (PARTIAL_SHAPE[r].known[b]) begin : g_constant
+        assign partial_sum[r][b] = PARTIAL_SHAPE[r].value[b];
+      end else begin : g_register
+        always_ff @(posedge lane_clk) begin
+          partial_sum[r][b] <= level5[r][b];
+        end
+      end
+    end
+  end
+
+  // Tree 1 delivers the constant bits that are left unregistered.
+  for (genvar r = 0; r < 6; r++) begin : g_shape_check
+    partial_shape_holds : assert property (
+      @(posedge lane_clk)
+      valid_tree |-> (level5[r] & PARTIAL_SHAPE[r].known) == PARTIAL_SHAPE[r].value
+    );
+  end
+
   always_ff @(posedge lane_clk) begin
-    partial_sum   <= level5;
     row_reduce    <= row_tree;
     column_reduce <= column_tree;
     valid_reduce  <= valid_tree;

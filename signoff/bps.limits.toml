@@ -1,7 +1,7 @@
 # Ozona-BPS, flat macro: the specification's limits
 kind  = "block"
 kit   = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000
+cells = 100000                      # ceiling: about 1.5 times the 64,500 synthesized at LANES = 3
 
 [limits]
 ir_drop_pct = 3                     # per rail
@@ -59,3 +59,15 @@ macro_mw.fakeram_256x64  = 3.0
 [[goal]]
 figure = "bench_vector_cycles"
 max    = 528
+
+# Outline fixed at RTL freeze: 208.07 x 149.80 um die, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 30860
+max    = 31480
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.35
+max    = 1.45
