@@ -122,6 +122,17 @@ def main():
               + (f", missing {missing[:4]}" if missing else ""))
     check("pins placed", not sides["north"] and not sides["none"],
           f"{len(sides['north'])} on the north edge, {len(sides['none'])} unplaced")
+    outside = []
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                if (box.xMin() < die.xMin() or box.yMin() < die.yMin()
+                        or box.xMax() > die.xMax() or box.yMax() > die.yMax()):
+                    outside.append(f"{bterm.getName()} ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f}) "
+                                   f"to ({box.xMax() / dbu:.3f}, {box.yMax() / dbu:.3f})")
+    check("pin shapes inside outline", not outside,
+          f"{len(outside)} shapes outside the die" + (f": {outside[:3]}" if outside else ""))
+
     clock = block.findBTerm("clk")
     if clock and clock.getBPins():
         box = clock.getBPins()[0].getBoxes()[0]
@@ -129,6 +140,17 @@ def main():
         centre = (die.xMin() + die.xMax()) / 2 / dbu
         check("clock pin at mid south", abs(middle - centre) <= 5.0,
               f"x {middle:.2f} um, centre {centre:.2f} um")
+        layer = box.getTechLayer()
+        grid = block.findTrackGrid(layer) if layer else None
+        on_track = False
+        if grid:
+            middle_dbu = (box.xMin() + box.xMax()) // 2
+            for index in range(grid.getNumGridPatternsX()):
+                origin_x, count, pitch = grid.getGridPatternX(index)
+                if pitch and (middle_dbu - origin_x) % pitch == 0 and 0 <= (middle_dbu - origin_x) // pitch < count:
+                    on_track = True
+        check("clock pin on a track", on_track,
+              f"x {middle:.3f} um on {layer.getName() if layer else 'no layer'}")
 
     # SRAMs
     srams = {}

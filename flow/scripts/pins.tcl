@@ -32,5 +32,11 @@ lassign [$clock_grid getGridPatternX 0] clock_origin clock_count clock_pitch
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre [expr {$clock_origin + round(double($centre - $clock_origin) / $clock_pitch) * $clock_pitch}]
 set centre [expr {double($centre) / $dbu}]
-place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $centre 0] \
-  -pin_size {0.024 0.5}
+
+# place_pin centres the shape on the location, so the pin goes half its
+# length above the edge to lie wholly inside the outline.
+set clock_pin_width  0.024
+set clock_pin_length 0.5
+place_pin -pin_name clk -layer $::env(IO_PLACER_V) \
+  -location [list $centre [expr {$clock_pin_length / 2}]] \
+  -pin_size [list $clock_pin_width $clock_pin_length]
