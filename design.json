@@ -35,6 +35,7 @@
       "+test=saturation",
       "+test=exponent",
       "+test=ties",
+      "+test=lowbits",
       "+test=latency",
       "+test=reset",
       "+test=egress",

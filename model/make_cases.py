@@ -4,10 +4,12 @@
 # =============================================================================
 
 import argparse
+import json
 import math
 import os
 import random
 import sys
+import textwrap
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -212,6 +214,138 @@ def strongest_pair(rng, i, j):
     vector[i] = (rng.randint(1800, 2000), rng.randint(-300, 300))
     vector[j] = (rng.randint(-300, 300), -rng.randint(1800, 2000))
     return vector
+
+
+def two_squares(total, limit=65535):
+    """x >= y >= 0 with x^2 + y^2 = total and x <= limit, or None."""
+    if total < 0 or total % 4 == 3:
+        return None
+    for x in range(min(limit, math.isqrt(total)), -1, -1):
+        rest = total - x * x
+        if rest > x * x:
+            return None
+        y = math.isqrt(rest)
+        if y * y == rest:
+            return x, y
+    return None
+
+
+def hub_contender(rng, noise, hub_amplitude, target, power_range, square_range):
+    """Beam values that put the metric of pair (hub, j) exactly on target.
+
+    The hub holds (A, 0) in one vector and (1, 0) in another, so the
+    correlation is A q + t for the beam's conj(q) and conj(t) in those
+    vectors. A third vector tops the beam's power up to P, and the metric is
+    (n + A^2 + 1)(n + P) - |A q + t|^2 at e = 0.
+    """
+    loading = noise + hub_amplitude ** 2 + 1
+    low = max(power_range[0], -(-(target + square_range[0]) // loading) - noise)
+    high = min(power_range[1], (target + square_range[1]) // loading - noise)
+    powers = list(range(low, high + 1))
+    rng.shuffle(powers)
+    for power in powers[:400]:
+        square = loading * (noise + power) - target
+        if not square_range[0] <= square <= square_range[1]:
+            continue
+        found = two_squares(square)
+        if found is None:
+            continue
+        real, imag = found if rng.random() < 0.5 else found[::-1]
+        real *= rng.choice((-1, 1))
+        imag *= rng.choice((-1, 1))
+        coarse = ((real + hub_amplitude // 2) // hub_amplitude, (imag + hub_amplitude // 2) // hub_amplitude)
+        fine = (real - hub_amplitude * coarse[0], imag - hub_amplitude * coarse[1])
+        top = power - sum(part * part for part in coarse + fine)
+        filler = two_squares(top, 32767) if top >= 0 else None
+        if filler is None:
+            continue
+        return {"coarse": (coarse[0], -coarse[1]), "fine": (fine[0], -fine[1]), "top": filler}
+    return None
+
+
+def near_tie_user(rng, decisive_bit, mode, high_fill):
+    """One hub beam and up to seven partners whose metrics lie within 2^18 of
+    the best.
+
+    The best pair (hub, j) and the runner-up agree in metric bits 18 to 34
+    and in bit 0, and bit decisive_bit is the highest bit in which they
+    differ, by a difference of two. high_fill sets the best metric's low
+    bits above decisive_bit. The other partners sit on the low bits'
+    extremes (all ones, all zeros) and just below bit 18's boundary. Every
+    partner but one has a lower pair index than the best, so a compare that
+    lost a low bit would take it on the tie rule. At three lanes the
+    runner-up is the lane below the best in its cycle (mode 0), the last lane
+    of the cycle before (mode 1), or in an earlier row (mode 2).
+    """
+    for _ in range(1000):
+        noise = rng.choice((rng.randrange(0, 256), rng.randrange(256, 0x4000), rng.randrange(0x4000, 0x10000), 0xFFFF))
+        hub_amplitude = rng.randint(200, 255)
+        hub_power = hub_amplitude ** 2 + 1
+        power_range = (8000, hub_power - 8000)
+        square_range = (1 << 20, min((1 << 32) - 1, 7000 * (noise + power_range[0])))
+
+        # hub and beam of the best pair
+        if mode == 2:
+            hub = rng.randint(3, 20)
+        else:
+            hub = rng.randint(0, 20)
+        columns = [j for j in range(max(hub + 2, 7), bps.BEAMS)
+                   if mode == 2 or (bps.PAIRS.index((hub, j)) % 3 == 0) == (mode == 1)]
+        if not columns:
+            continue
+        best_beam = rng.choice(columns)
+        if mode == 2:
+            runner_beam = rng.randrange(hub)
+        else:
+            runner_beam = best_beam - 1
+        below = [j for j in range(best_beam) if j not in (hub, runner_beam)]
+        above = list(range(best_beam + 1, bps.BEAMS))
+        if len(below) < 4:
+            continue
+
+        # metric targets
+        power = rng.randint(power_range[0] + 2000, power_range[1] - 2000)
+        square = rng.randint(square_range[0], square_range[1])
+        window = ((noise + hub_power) * (noise + power) - square) >> 18
+        mask = (1 << 18) - 1
+        low = 1 << decisive_bit | rng.randrange(2)
+        low |= high_fill & mask & ~((2 << decisive_bit) - 1)
+        best = window << 18 | low
+        targets = {best_beam: best, runner_beam: best - 2}
+        others = [window << 18 | (low & 1), (window << 18) - 1, best - (1 << 18) + 2]
+        if decisive_bit > 1:
+            others.append(best - (1 << decisive_bit))
+        others = [value for value in others if value < best - 2 and value > best - (1 << 18)]
+        for beam, value in zip(rng.sample(below, len(others)), others):
+            targets[beam] = value
+        if above:
+            targets[rng.choice(above)] = best - (2 << rng.randrange(17))
+
+        # beam values
+        vectors = [zero_beams() for _ in range(3)]
+        vectors[0][hub] = (hub_amplitude, 0)
+        vectors[1][hub] = (1, 0)
+        for beam, target in targets.items():
+            found = hub_contender(rng, noise, hub_amplitude, target, power_range, square_range)
+            if found is None:
+                break
+            vectors[0][beam] = found["coarse"]
+            vectors[1][beam] = found["fine"]
+            vectors[2][beam] = found["top"]
+        else:
+            covariance = bps.Covariance(0)
+            for beams in vectors:
+                covariance.add_vector(beams)
+            exponent, metrics = bps.pair_metrics(covariance, noise)
+            order = sorted(range(len(metrics)), key=lambda k: -metrics[k])
+            best_index = bps.PAIRS.index(tuple(sorted((hub, best_beam))))
+            runner_index = bps.PAIRS.index(tuple(sorted((hub, runner_beam))))
+            if (exponent == 0 and order[:2] == [best_index, runner_index]
+                    and metrics[best_index] == best and metrics[runner_index] == best - 2
+                    and all(metrics[bps.PAIRS.index(tuple(sorted((hub, beam))))] == target
+                            for beam, target in targets.items())):
+                return noise, vectors
+    raise SystemExit(f"lowbits: no user found for bit {decisive_bit}")
 
 
 # -----------------------------------------------------------------------------
@@ -530,6 +664,20 @@ def case_ties(rng):
     return [segment]
 
 
+def case_lowbits(rng):
+    segment = Segment()
+    fills = (0, 0x3FFFF, 0, None)
+    for decisive_bit in range(1, 18):
+        index = decisive_bit - 1
+        fill = fills[index % 4]
+        if fill is None:
+            fill = rng.randrange(1 << 18)
+        noise, vectors = near_tie_user(rng, decisive_bit, index % 3, fill)
+        segment.write(bps.ADDR_NOISE, noise)
+        segment.user(0xC000 + decisive_bit, vectors)
+    return [segment]
+
+
 def case_latency(rng):
     segment = Segment()
     segment.vector(0x8000, True, True, channel_user(rng, 1, 12000)[0])
@@ -655,6 +803,8 @@ CASES = [
      "exponent boundaries, e = 0 and 15, NOISE = 65535, largest metric"),
     ("ties", case_ties, 0x5EED_0007,
      "ties across lanes and words, best pair at both ends of every row"),
+    ("lowbits", case_lowbits, 0x5EED_000C,
+     "near-ties decided by metric bits 1 to 17, one user for each bit"),
     ("latency", case_latency, 0x5EED_0008,
      "one single-vector user into an idle block"),
     ("reset", case_reset, 0x5EED_0009,
@@ -664,6 +814,47 @@ CASES = [
     ("random", case_random, 0x5EED_000B,
      "seeded mix of all packets, reserved header bits set"),
 ]
+
+
+# Bench runs in design.json order, with what each checks beyond the checks
+# that every run makes
+RUNS = [
+    ("+test=workload", "workload",
+     "sustained rate with both ports open, FIGURE vector_cycles at most 528, activity for power"),
+    ("+test=backpressure +seed=1", "backpressure",
+     "srs_valid gaps and rsp_ready stalls, also between the two words of a selection"),
+    ("+test=config", "config",
+     "every register, writes mid-user and with the input buffer full, read-back, ignored fields"),
+    ("+test=malformed", "malformed",
+     "E1 to E8 dropped whole with a user open, ERROR_COUNT, unknown-address read"),
+    ("+test=saturation", "saturation",
+     "s = 0 with I = Q = -32768, 32-bit sums and 17-bit correlation parts saturated"),
+    ("+test=exponent", "exponent",
+     "exponent boundaries, e = 0 and 15, NOISE = 65535 at both"),
+    ("+test=ties", "ties",
+     "equal metrics within a word, across lanes and across words go to the lowest pair index"),
+    ("+test=lowbits", "lowbits",
+     "best pair and runner-up equal in metric bits 18 to 34 and 0, apart by two, decided by each of "
+     "bits 1 to 17 in turn, with other pairs at low bits all zeros, all ones and across bit 18"),
+    ("+test=latency", "latency",
+     "737 cycles exactly from the last beat to the first selection word, from an idle block"),
+    ("+test=reset", "reset",
+     "one-cycle resets from the start state, mid-packet, mid-accumulation, mid-search, with a word "
+     "waiting, at an edge that moves a beat and a word, and at a random cycle, the first beat after "
+     "each by the third edge after release, segment 2 in full"),
+    ("+test=egress", "egress",
+     "long rsp_ready stalls with searches and reads competing for the last credit"),
+    ("+test=random +seed=7", "random",
+     "seeded mix of every packet, reserved header bits, varying gaps and stalls"),
+]
+
+
+def check_runs(root):
+    """The run table matches the bench runs that design.json lists."""
+    with open(os.path.join(root, "design.json")) as handle:
+        listed = json.load(handle)["bench"]["plusargs"]
+    if listed != [plusargs for plusargs, _, _ in RUNS]:
+        raise SystemExit(f"design.json lists the runs {listed}, the run table {[run[0] for run in RUNS]}")
 
 
 # -----------------------------------------------------------------------------
@@ -699,14 +890,37 @@ def write_file(path, text):
         handle.write(text)
 
 
+def table_lines(rows, last_width=None):
+    """A simple reStructuredText table, the last column wrapped to last_width."""
+    wrapped = []
+    for row in rows:
+        cells = list(row)
+        last = textwrap.wrap(cells[-1], last_width, break_on_hyphens=False) if last_width and len(cells[-1]) > last_width else [cells[-1]]
+        wrapped.append(cells[:-1] + [last[0]])
+        wrapped += [[""] * (len(cells) - 1) + [more] for more in last[1:]]
+    widths = [max(len(row[column]) for row in wrapped) for column in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule]
+    for index, row in enumerate(wrapped):
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        if index == 0:
+            lines.append(rule)
+    lines.append(rule)
+    return lines
+
+
 def write_readme(out, rows):
     lines = [
         ".. " + "=" * 75,
-        ".. README.rst : testbench cases generated by the model",
+        ".. README.rst : testbench cases and runs, generated by the model",
         ".. " + "=" * 75,
         "",
-        "Testbench cases",
-        "===============",
+        "=============================",
+        "Testbench cases and runs",
+        "=============================",
+        "",
+        "1 Cases",
+        "=======",
         "",
         "The files in this folder are generated by model/make_cases.py, which runs",
         "the reference model on every segment. Regenerate them with",
@@ -723,14 +937,50 @@ def write_readme(out, rows):
         "The table lists the cases.",
         "",
     ]
-    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
-    rule = "  ".join("=" * width for width in widths)
-    lines.append(rule)
-    for index, row in enumerate(rows):
-        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-        if index == 0:
-            lines.append(rule)
-    lines.append(rule)
+    lines += table_lines(rows)
+    lines += [
+        "",
+        "2 Runs",
+        "======",
+        "",
+        "The testbench ``bps_tb`` runs once for each entry below, in the order of",
+        "design.json, and reads the case that its ``+test`` names. Every run",
+        "compares each ``rsp_data`` word with the model's and checks that the two",
+        "words of a selection leave together, that ``rsp_data`` holds while",
+        "``rsp_ready`` is low, and that ``srs_ready`` and ``rsp_valid`` are low from",
+        "the edge at which ``rst_n`` is sampled low through the cycle after its",
+        "release and known after it. The sign-off command repeats every run on the",
+        "synthesized and final netlists, from three random start states and from",
+        "all ones.",
+        "",
+        "The RTL's own assertions are evaluated in every RTL run. Among them,",
+        "``search_latency`` in ``bps_search`` fails a run when the best-pair",
+        "register has not taken a correlation word's pairs by the edge that starts",
+        "the eleventh cycle after the word's address cycle. The netlists carry no",
+        "assertions, so there the bound is seen only through the 737-cycle",
+        "figure of ``test=latency``.",
+        "",
+        "The table lists each run with what it checks beyond these.",
+        "",
+    ]
+    lines += table_lines([("Run", "Case", "Checks")]
+                         + [(",".join(word[1:] for word in plusargs.split()), case, checks) for plusargs, case, checks in RUNS], 60)
+    lines += [
+        "",
+        "3 Runs outside the testbench",
+        "============================",
+        "",
+        "Two scripts run the same cases outside the sign-off command. They are",
+        "listed below.",
+        "",
+    ]
+    lines += table_lines([
+        ("Run", "Checks"),
+        ("make reset-xcheck", "Icarus with every register unknown, ``rst_n`` low at one edge, the first 40 beats "
+         "of the egress case, no control output unknown after the reset and every word against the model"),
+        ("make lanes-check", "every run above with the cases and the RTL rebuilt at LANES = 3, 4, 5 and 6, "
+         "and the latency figure for each"),
+    ], 60)
     write_file(os.path.join(out, "README.rst"), "\n".join(lines) + "\n")
 
 
@@ -743,6 +993,7 @@ def main():
     arguments = parser.parse_args()
     if not 3 <= arguments.lanes <= 6:
         parser.error("--lanes must be 3 to 6")
+    check_runs(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
     rows = [("Case", "Exercises", "Segments", "Beats", "Words")]
     for name, builder, seed, description in CASES:

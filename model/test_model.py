@@ -264,7 +264,7 @@ def test_write_during_user():
 def test_case_files():
     cases = os.path.join(ROOT, "tests", "cases")
     names = sorted(name for name in os.listdir(cases) if os.path.isdir(os.path.join(cases, name)))
-    check(len(names) == 11, f"expected 11 cases, found {names}")
+    check(len(names) == 12, f"expected 12 cases, found {names}")
     for name in names:
         folder = os.path.join(cases, name)
         segment = 0

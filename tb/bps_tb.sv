@@ -15,6 +15,7 @@ module bps_tb;
   localparam int     QUIET_CYCLES    = 1200;
   localparam longint WATCHDOG_CYCLES = 2000000;
   localparam int     ERRORS_SHOWN    = 30;
+  localparam int     RESET_POINTS    = 6;
 
   // Port-visible search latency at LANES = 3, port interface section 7
   localparam int     L_SEL           = 737;
@@ -281,9 +282,14 @@ module bps_tb;
   bit     sink_level    = 1;
   bit     sink_pulse    = 0;
 
-  int     reset_request = 0;
-  int     reset_hold    = 0;
-  bit     reset_seen    = 0;
+  // rst_n is low from time zero, so the first edge is a reset edge
+  int     reset_request     = 0;
+  int     reset_hold        = 2;
+  bit     reset_seen        = 1;
+  bit     reset_on_transfer = 0;
+  bit     pin_low           = 1;
+  longint release_cycle     = -1;
+  bit     first_beat_due    = 0;
   bit     word_stalled  = 0;
   logic [63:0] stalled_data = '0;
   bit     pair_open     = 0;
@@ -394,6 +400,8 @@ module bps_tb;
     logic        ready_seen;
     logic        valid_seen;
     logic [63:0] data_seen;
+    bit          beat_moves;
+    bit          word_moves;
 
     @(negedge clk);
     cycle++;
@@ -438,6 +446,10 @@ module bps_tb;
     rst_n = (reset_request == 0);
     if (reset_request > 0)
       reset_request--;
+    if (rst_n && pin_low) begin
+      release_cycle  = cycle;
+      first_beat_due = 1;
+    end
 
     // Input beat
     if (!beat_shown) begin
@@ -457,16 +469,42 @@ module bps_tb;
     rsp_ready = sink_ready();
 
     // Transfers at the coming edge
-    if (srs_valid && ready_seen === 1'b1) begin
+    beat_moves = srs_valid && ready_seen === 1'b1;
+    word_moves = valid_seen === 1'b1 && rsp_ready;
+    if (beat_moves) begin
       beat_shown     = 0;
       beat_cycle     = cycle;
       beat_next++;
       progress_cycle = cycle;
     end
-    if (valid_seen === 1'b1 && rsp_ready) begin
+    if (word_moves) begin
       take_word(data_seen);
       progress_cycle = cycle;
     end
+
+    // First beat after a reset. srs_ready is low through the cycle after the
+    // release edge, and then the empty block must take a beat at least every
+    // two cycles, so a beat offered throughout moves at the second or third
+    // edge after release.
+    if (first_beat_due && cycle - release_cycle >= 2) begin
+      if (beat_moves) begin
+        first_beat_due = 0;
+        if (test_name == "reset")
+          $display("reset: first beat taken %0d cycles after the release edge", cycle - release_cycle);
+      end else if (!srs_valid) begin
+        first_beat_due = 0;
+      end else if (cycle - release_cycle >= 3) begin
+        first_beat_due = 0;
+        report_error("no beat taken by the third edge after the reset's release edge");
+      end
+    end
+
+    // Reset at an edge that moves a beat and a word
+    if (reset_on_transfer && beat_moves && word_moves) begin
+      rst_n             = 1'b0;
+      reset_on_transfer = 0;
+    end
+
     word_stalled = valid_seen === 1'b1 && !rsp_ready && rst_n;
     stalled_data = data_seen;
 
@@ -477,6 +515,7 @@ module bps_tb;
     end else if (reset_hold > 0) begin
       reset_hold--;
     end
+    pin_low = !rst_n;
   endtask
 
   // --------------------------------------------------------------------------
@@ -493,6 +532,7 @@ module bps_tb;
 
   // Reset of the given length, then the next segment's data in place of the
   // current one. The transfers at the first reset edge are still checked.
+  // Length 0 continues a reset whose edge the last step has already set.
   task automatic reset_and_load(int length, int number);
     reset_request = length;
     step();
@@ -622,14 +662,16 @@ module bps_tb;
       report_error("no single-vector user was timed");
   endtask
 
-  // Reset points for the segments ahead of the last one
-  task automatic reset_point(int point);
+  // Reset points for the segments ahead of the last one. Length is what is
+  // left of the one-cycle reset when the point returns.
+  task automatic reset_point(int point, output int length);
     int    target;
     int    vectors;
     int    closing;
     int    first_vector_end;
     longint start;
 
+    length = 1;
     case (point)
       0: begin
         // Inside a packet, past its header
@@ -697,6 +739,24 @@ module bps_tb;
           $display("reset: with a selection or response waiting");
         end
       end
+      4: begin
+        // At an edge that moves a beat and a word. The block takes beats on
+        // alternate cycles and a word leaves in between, so stalls are needed
+        // to line them up.
+        sink_mode = SINK_RANDOM;
+        stall_percent = 50;
+        reset_on_transfer = 1;
+        start = cycle;
+        while (reset_on_transfer && cycle - start < IDLE_LIMIT)
+          step();
+        if (reset_on_transfer) begin
+          reset_on_transfer = 0;
+          report_error("reset: no edge moved both a beat and a word");
+        end else begin
+          length = 0;
+          $display("reset: at an edge that moves a beat and a word");
+        end
+      end
       default: begin
         // At a random cycle
         sink_mode = SINK_RANDOM;
@@ -709,14 +769,16 @@ module bps_tb;
   endtask
 
   // Each reset point replays one of the leading segments, which all start
-  // from a reset block, so five points fit in few segments.
+  // from a reset block, so six points fit in few segments. Every reset is
+  // the one-cycle minimum, the first one from the start state.
   task automatic run_reset();
     int leading;
+    int length;
     leading = segment_total > 1 ? segment_total - 1 : 1;
-    reset_and_load(4, 0);
-    for (int point = 0; point < 5; point++) begin
-      reset_point(point);
-      reset_and_load(1, point == 4 ? segment_total - 1 : (point + 1) % leading);
+    reset_and_load(0, 0);
+    for (int point = 0; point < RESET_POINTS; point++) begin
+      reset_point(point, length);
+      reset_and_load(length, point == RESET_POINTS - 1 ? segment_total - 1 : (point + 1) % leading);
     end
     finish_segment();
   endtask
