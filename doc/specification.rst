@@ -315,25 +315,32 @@ aligner's register, where the block exponent is already held.
 ---------------------
 
 After routing, no search-pipeline register may drive more than 24 loads.
-One copy per lane of a broadcast value is not enough, so the copies below
-are planned in the RTL. The loads are planning estimates.
+One copy per lane of a broadcast value is not enough, so the RTL holds the
+copies below, each with a keep attribute so that synthesis does not merge
+them. The table gives the copies that synthesis keeps at LANES = 3, counted
+in the synthesized netlist of commit 0d0ae87 (the synthesis step of run 10).
 
-==========================  ========================  ===========================================  ==============
-Register                    Loads, one copy per lane  Planned copies                               Loads per copy
-==========================  ========================  ===========================================  ==============
-pair select (5-bit index)   256                       one-hot row and column selects in each lane  16
-block exponent e            34                        ten in each lane, in the normalizer          6
-scaled noise n'             6                         one in each lane                             2
-pair index (row decode)     31 comparators            three in each lane                           11 comparators
-==========================  ========================  ===========================================  ==============
+===========================  ===========================================  ===============  =====
+Register                     Copies kept                                  Bits a copy      Flops
+===========================  ===========================================  ===============  =====
+pair select, row             one-hot row select in each lane              31               93
+pair select, column          one-hot column select in each lane           32               96
+block exponent e             ten in each lane                             4                120
+block exponent e, shifters   three for each of the 32 powers              4                384
+block exponent e, noise      three for the noise shifter                  4                12
+scaled noise n'              one in each lane                             16               48
+pair index (row decode)      three in each lane, 11 comparators a copy    9                81
+lane operands                three of each of the four in each lane       17               612
+valid of the final add       two in each lane                             1                6
+===========================  ===========================================  ===============  =====
 
 Each lane registers its own one-hot row and column selects for the power
 fetch, so a select bit gates the 16 bits of one power. The 32 power
 registers each feed two multiplexers in each lane, eight loads a bit, and
 need no copy. Pipeline data registers load every cycle without an enable,
-so a valid bit drives only the next valid and the compare. Clones made
-later from placed timing are added to the list, which gives every copy with
-its loads and slack.
+so a valid bit drives only the next valid and the compare. The clone list
+gives every copy after routing with its source register, its loads and its
+slack.
 
 8 Clocks and modes
 ==================
@@ -439,25 +446,70 @@ gated branches poorly and fine gating costs skew against the 80 ps limit.
 ============
 
 The core is a rectangle of about 1.4:1, wider than tall, at 54% starting
-utilization, near 190 x 135 um (1.41:1). The outline is set from the first
-synthesis and fixed at RTL freeze. Utilization counts the macros with the
-standard cells. The area budget is derived below from the fakeram LEF sizes
-(fakeram7_64x256 33.25 x 46.8 um, fakeram_256x64 16.72 x 42.0 um).
+utilization. Utilization counts the macros with the standard cells. The
+plan sized the core near 190 x 135 um for an estimate of 50,000 cells. The
+outline was set from the first synthesis instead and fixed at RTL freeze,
+at 204.01 x 145.53 um (1.40:1), because the block synthesizes to more cells
+than the estimate even at LANES = 3, the lowest value allowed.
+
+11.1 Cells by unit
+------------------
+
+The table below compares the planning estimate of each unit with the count
+that synthesis gives at LANES = 3. Registers and macros are counted by the
+unit in their names, and logic by the unit of the registers, macros and
+ports it feeds. Logic that feeds several units is listed as shared. The
+counts come from scripts/synth_units.py on the synthesized netlist of
+commit 0d0ae87 (the synthesis step of run 10).
+
+============================  ================  ===========  ==========
+Unit                          Estimate (cells)  Synthesized  Registers
+============================  ================  ===========  ==========
+front end (ingress)           3,000             1,299        485
+input buffer                  1,000             2,242        694
+accumulator                   12,000            25,267       2,945
+context store                 3,000             3,469        837
+normalizer                    2,000             6,916        1,081
+search control and best pair  6,000             2,811        1,239
+pair aligner                  (in the lanes)    2,841        206
+search lanes, 3 of them       16,500            16,807       1,962
+egress                        1,000             2,043        528
+top and shared                                  753          2
+total                         44,500            64,448       9,979
+============================  ================  ===========  ==========
+
+The estimate of 50,000 cells is exceeded by 29%. Nearly all of the excess
+lies in two units. The accumulator holds both vector registers of the
+double buffer (2 x 1,024 bits), the 256-bit write word and the pipeline of
+two complex multipliers, and synthesis maps its multipliers for delay with
+the adder map left empty, which the 888 ps period needs. The normalizer
+shifts all 32 powers at once, each through four stages, and registers the
+scaled powers, the shift amounts and ten copies of the block exponent for
+each lane (section 7.3). Three lanes are the fewest that the architecture
+allows, so the count is taken as it stands and no function is removed.
+
+11.2 Area budget
+----------------
+
+The area budget below is derived from the fixed outline and the fakeram
+LEF sizes (fakeram7_64x256 33.25 x 46.8 um, fakeram_256x64 16.72 x 42.0 um).
 
 ==============================================  ===============
 Item                                            Area
 ==============================================  ===============
-core, 190 x 135 um                              25,650 um^2
+core, 204.01 x 145.53 um                        29,690 um^2
 four fakeram7_64x256, 4 x 1,556.1 um^2          6,224 um^2
 one fakeram_256x64                              702 um^2
-macros together (27% of the core)               6,927 um^2
-instances at 54% of the core                    13,851 um^2
-standard-cell budget (instances less macros)    6,924 um^2
+macros together (23% of the core)               6,927 um^2
+instances at 54% of the core                    16,033 um^2
+standard-cell budget (instances less macros)    9,106 um^2
 ==============================================  ===============
 
-At 50,000 cells the budget allows an average of 0.138 um^2 a cell. The
-standard cells fill the 18,723 um^2 left by the macros to about 37% before
-halos, which leaves room for the clones, repair buffers and the channel.
+Synthesis gives 8,246 um^2 of standard cells (15,173 um^2 with the macros),
+which leaves about 860 um^2 of the budget for the scan flip-flops, which
+are larger than the plain ones. The clock tree, the repair buffers and the
+hold buffers are added after the starting utilization is measured (section
+16).
 
 Every fakeram has its pins on one vertical edge, on M4, and ``rd_out``
 occupies the lowest 12.3 um of that edge in R0, with the pins on the west
@@ -560,9 +612,13 @@ test=malformed      every case E1 to E8, with an open user across them
 test=saturation     s = 0 with full-scale negative beams, saturation over many vectors
 test=exponent       exponent 0 and 15, noise term 65,535 at both
 test=ties           equal metrics within a word, across lanes and across words
+test=lowbits        near-ties that differ only in one of metric bits 1 to 17, with carries
+                    through tree 2's low adder
 test=latency        737 cycles exactly, from an idle block
-test=reset          reset mid-packet, mid-accumulation, mid-search and with a selection
-                    waiting, at minimum length, and a transfer in the first cycle after it
+test=reset          six one-cycle resets: the first from the start state, then mid-packet,
+                    mid-accumulation, mid-search, with a selection waiting and at an edge
+                    that moves a beat and a word; the first beat after each release must
+                    be taken by the third edge
 test=egress         long ``rsp_ready`` stalls with searches and configuration reads competing
                     for the last credit
 test=random         random packets, users, stalls and configuration
@@ -586,8 +642,9 @@ SLVT share                          at most 32% of the cells, section 14
 per-stage slack table               worst setup slack per stage within 133 ps, section 7.2
 register fanout and clone list      at most 24 loads, every copy with loads and slack
 clock insertion and skew            350 ps, 80 ps and the agreed mean window, section 8.2
-floorplan check                     outline, utilization, pin sides, macro orientation,
-                                    keep-outs, chains, routing layers
+floorplan check                     outline, utilization, pin sides, pin shapes inside the
+                                    die, clock pin on a track, macro orientation, keep-outs,
+                                    chains, routing layers
 ==================================  ==========================================================
 
 16 Implementation at RTL freeze

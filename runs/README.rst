@@ -22,6 +22,7 @@ run06  3       GDS, sign-off        -10.5       -83.4      1.4         0        
 run07  3       GDS, sign-off        1.3         0          2.6         0          0      9,810
 run08  3       global placement     n/a         n/a        n/a         n/a        n/a    n/a
 run09  3       GDS, sign-off        12.6        0          1.7         0          0      9,953
+run10  3       synthesis, rtl only  n/a         n/a        n/a         n/a        n/a    n/a
 =====  ======  ===================  ==========  =========  ==========  =========  =====  =========
 
 For runs 01 and 02, hold is the flow's fast-corner figure before any hold
@@ -37,6 +38,8 @@ with extracted parasitics, DRC is sign-off's count of judged violations,
 and area is sign-off's standard-cell area. Run 08 stopped in global
 placement with ODB-0369, because the new scan-out port buffer was marked
 dont_touch before its pins were connected.
+Run 10 synthesized the RTL without its constant flops and ran only
+sign-off's register comparison on that netlist.
 
 ``signoff.csv`` is written by ``signoff run signoff/bps.toml --record``. Its
 row comes from run 09's database, signed off again with ``--record`` after
