@@ -83,6 +83,17 @@ export PRE_CTS_TCL         = $(BPS_FLOW)/pre_cts.tcl
 export POST_CTS_TCL        = $(BPS_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN   = 10
 
+# The SRAM clock buffers tap the register tree two levels above the leaf
+# buffers' input nets. The SRAMs are then clocked about 45 ps earlier than
+# from the leaf buffers' inputs, ahead of most registers, which takes about
+# 20 ps off the worst hold miss at their inputs.
+export SRAM_CLOCK_TAP_LEVELS = 2
+
+# The root buffer beside the clock pin is a small LVT cell on purpose. A
+# BUFx12 there moved every sink 29 ps earlier at the slow corner, which
+# puts the mean below the window agreed with the neighbours.
+export CLOCK_ROOT_BUFFER   = BUFx4_ASAP7_75t_L
+
 # Setup repair aims 15 ps past zero, and slew and capacitance repair 20%
 # inside the limits, to leave room for the change from estimated to
 # extracted parasitics after detailed routing.
