@@ -154,41 +154,81 @@ resume-finish:
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# Every view is rebuilt from the routed database. RESULTS=folder takes the
-# database and GDS of another run. The platform's extraction rules hold one
-# RC corner, so the slow and fast SPEF files are the same extraction.
-HANDOFF      ?= build/handoff
-HANDOFF_DB    = $(RESULTS)/6_final.odb
-HANDOFF_GDS   = $(RESULTS)/6_final.gds
-HANDOFF_VIEWS = bps.gds bps.lef bps.v bps_slow.spef bps_fast.spef \
-                bps_slow.lib bps_fast.lib bps_func.sdc bps_shift.sdc
-HANDOFF_RUN   = FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(HANDOFF_DB) \
-                openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/handoff.tcl
+# Every view is rebuilt from the routed database, and then checked: the
+# abstract's pins and obstructions, both netlists, each SDC read back at
+# both corners, and each timing model against the block's own timing.
+# RESULTS=folder takes the database and GDS of another run. Each corner's
+# SPEF is its own extraction with the platform's only rule set.
+HANDOFF         ?= build/handoff
+HANDOFF_DB       = $(RESULTS)/6_final.odb
+HANDOFF_GDS      = $(RESULTS)/6_final.gds
+HANDOFF_REPORTS  = $(HANDOFF)/reports
+HANDOFF_VIEWS    = bps.gds bps.lef bps.v bps_lvs.v bps_slow.spef bps_fast.spef \
+                   bps_func.sdc bps_shift.sdc bps_slow.lib bps_fast.lib
+HANDOFF_ENV      = FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(HANDOFF_DB) HANDOFF=$(HANDOFF) \
+                   HANDOFF_REPORTS=$(HANDOFF_REPORTS) \
+                   HANDOFF_SPEF_SLOW=$(HANDOFF)/bps_slow.spef HANDOFF_SPEF_FAST=$(HANDOFF)/bps_fast.spef
+HANDOFF_OPENROAD  = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+HANDOFF_VIEW_RUN  = $(HANDOFF_ENV) $(HANDOFF_OPENROAD) scripts/handoff.tcl
+HANDOFF_CHECK_RUN = $(HANDOFF_ENV) $(HANDOFF_OPENROAD) scripts/handoff_check.tcl
 
-.PHONY: handoff
+.PHONY: handoff handoff-views handoff-checks handoff-tables
 
 handoff:
+	$(MAKE) handoff-views
+	$(MAKE) handoff-checks
+
+handoff-views:
 	@for input in $(HANDOFF_DB) $(HANDOFF_GDS); do \
 	  test -s $$input || { echo "handoff: $$input is missing or empty"; exit 2; }; \
 	done
-	rm -f $(HANDOFF_VIEWS:%=$(HANDOFF)/%)
-	mkdir -p $(HANDOFF)
+	rm -rf $(HANDOFF_VIEWS:%=$(HANDOFF)/%) $(HANDOFF_REPORTS)
+	mkdir -p $(HANDOFF_REPORTS)
 	cp $(HANDOFF_GDS) $(HANDOFF)/bps.gds
-	HANDOFF_VIEW=abstract    HANDOFF_OUT=$(HANDOFF)/bps.lef        $(HANDOFF_RUN)
-	HANDOFF_VIEW=netlist     HANDOFF_OUT=$(HANDOFF)/bps.v          $(HANDOFF_RUN)
-	HANDOFF_VIEW=parasitics  HANDOFF_OUT=$(HANDOFF)/bps_slow.spef  $(HANDOFF_RUN)
-	cp $(HANDOFF)/bps_slow.spef $(HANDOFF)/bps_fast.spef
-	HANDOFF_VIEW=model       HANDOFF_OUT=$(HANDOFF)/bps_slow.lib   HANDOFF_CORNER=SS \
-	  HANDOFF_SPEF=$(HANDOFF)/bps_slow.spef $(HANDOFF_RUN)
-	HANDOFF_VIEW=model       HANDOFF_OUT=$(HANDOFF)/bps_fast.lib   HANDOFF_CORNER=FF \
-	  HANDOFF_SPEF=$(HANDOFF)/bps_fast.spef $(HANDOFF_RUN)
-	HANDOFF_VIEW=constraints HANDOFF_OUT=$(HANDOFF)/bps_func.sdc   SIGNOFF_MODE=func \
-	  HANDOFF_SPEF=$(HANDOFF)/bps_slow.spef $(HANDOFF_RUN)
-	HANDOFF_VIEW=constraints HANDOFF_OUT=$(HANDOFF)/bps_shift.sdc  SIGNOFF_MODE=shift \
-	  HANDOFF_SPEF=$(HANDOFF)/bps_slow.spef $(HANDOFF_RUN)
+	HANDOFF_VIEW=abstract    HANDOFF_OUT=$(HANDOFF)/bps.lef       $(HANDOFF_VIEW_RUN)
+	HANDOFF_VIEW=netlist     HANDOFF_OUT=$(HANDOFF)/bps.v         $(HANDOFF_VIEW_RUN)
+	HANDOFF_VIEW=lvs_netlist HANDOFF_OUT=$(HANDOFF)/bps_lvs.v     $(HANDOFF_VIEW_RUN)
+	HANDOFF_VIEW=parasitics  HANDOFF_OUT=$(HANDOFF)/bps_slow.spef HANDOFF_CORNER=SS $(HANDOFF_VIEW_RUN)
+	HANDOFF_VIEW=parasitics  HANDOFF_OUT=$(HANDOFF)/bps_fast.spef HANDOFF_CORNER=FF $(HANDOFF_VIEW_RUN)
+	HANDOFF_VIEW=constraints HANDOFF_OUT=$(HANDOFF)/bps_func.sdc  HANDOFF_MODE=func \
+	  HANDOFF_REFERENCE=$(HANDOFF_REPORTS)/slack_func.txt $(HANDOFF_VIEW_RUN)
+	HANDOFF_VIEW=constraints HANDOFF_OUT=$(HANDOFF)/bps_shift.sdc HANDOFF_MODE=shift \
+	  HANDOFF_REFERENCE=$(HANDOFF_REPORTS)/slack_shift.txt $(HANDOFF_VIEW_RUN)
+	HANDOFF_VIEW=model       HANDOFF_OUT=$(HANDOFF)/bps_slow.lib  HANDOFF_CORNER=SS \
+	  HANDOFF_SPEF=$(HANDOFF)/bps_slow.spef HANDOFF_SDC=$(HANDOFF)/bps_func.sdc $(HANDOFF_VIEW_RUN)
+	HANDOFF_VIEW=model       HANDOFF_OUT=$(HANDOFF)/bps_fast.lib  HANDOFF_CORNER=FF \
+	  HANDOFF_SPEF=$(HANDOFF)/bps_fast.spef HANDOFF_SDC=$(HANDOFF)/bps_func.sdc $(HANDOFF_VIEW_RUN)
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $(HANDOFF)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
+
+handoff-checks:
+	HANDOFF_CHECK=abstract      $(HANDOFF_CHECK_RUN)
+	HANDOFF_CHECK=netlists      $(HANDOFF_CHECK_RUN)
+	HANDOFF_CHECK=constraints   HANDOFF_MODE=func \
+	  HANDOFF_REFERENCE=$(HANDOFF_REPORTS)/slack_func.txt $(HANDOFF_CHECK_RUN)
+	HANDOFF_CHECK=constraints   HANDOFF_MODE=shift \
+	  HANDOFF_REFERENCE=$(HANDOFF_REPORTS)/slack_shift.txt $(HANDOFF_CHECK_RUN)
+	HANDOFF_CHECK=model_block   HANDOFF_CORNER=SS $(HANDOFF_CHECK_RUN)
+	HANDOFF_CHECK=model_view    HANDOFF_CORNER=SS $(HANDOFF_CHECK_RUN)
+	HANDOFF_CHECK=model_block   HANDOFF_CORNER=FF $(HANDOFF_CHECK_RUN)
+	HANDOFF_CHECK=model_view    HANDOFF_CORNER=FF $(HANDOFF_CHECK_RUN)
+	HANDOFF_CHECK=model_compare $(HANDOFF_CHECK_RUN)
+
+# The per-stage slack table and the clone list, written as documents from
+# the routed database and sign-off's slow-corner parasitics. RUN names the
+# run in them, for example RUN=run09. Both are written, and the target fails
+# if either check failed.
+HANDOFF_TABLES_SPEF ?= $(SIGNOFF_SPEF)/SS.spef
+
+handoff-tables:
+	@test -n "$(RUN)" || { echo "handoff-tables: give RUN=name of the run"; exit 2; }
+	@status=0; \
+	tclsh scripts/stage_slack.tcl --db $(HANDOFF_DB) --spef $(HANDOFF_TABLES_SPEF) \
+	  --document doc/stage_slack.rst --run $(RUN) || status=1; \
+	tclsh scripts/register_fanout.tcl --db $(HANDOFF_DB) --spef $(HANDOFF_TABLES_SPEF) --out $(CHECKS) \
+	  --document doc/clone_list.rst --run $(RUN) || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Whole sign-off

@@ -10,13 +10,19 @@ run_in_openroad
 # Options
 # ---------------------------------------------------------------------------
 
-set usage {tclsh scripts/register_fanout.tcl --db DATABASE [--out FOLDER] [--spef FILE] [--limit LOADS] [--count loads|pins]}
-set options [read_options $usage [dict create --db "" --out build/checks --spef "" --limit 24 --count loads]]
+set usage {tclsh scripts/register_fanout.tcl --db DATABASE [--out FOLDER] [--spef FILE] [--limit LOADS] [--count loads|pins] [--document FILE --run NAME]}
+set options [read_options $usage [dict create --db "" --out build/checks --spef "" --limit 24 --count loads \
+  --document "" --run ""]]
 set database [dict get $options --db]
 set out      [dict get $options --out]
 set spef     [dict get $options --spef]
 set limit    [dict get $options --limit]
 set counting [dict get $options --count]
+set document [dict get $options --document]
+set run      [dict get $options --run]
+if {$document ne "" && $run eq ""} {
+  give_up "a document needs the run's name, --run"
+}
 if {$spef ne "" && ![file isfile $spef]} {
   give_up "no parasitics at '$spef'"
 }
@@ -121,6 +127,7 @@ proc pin_slack {inst pin} {
 }
 
 set rows {}
+set instances [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [string match ICG* [$master getName]]} continue
@@ -151,6 +158,7 @@ foreach inst [$block getInsts] {
   set slack_out [pin_slack $inst $output]
   set slack_in  [pin_slack $inst D]
   lappend rows [list $name $group [$master getName] $direct $leaves $slack_out $slack_in $kind]
+  dict set instances $name $inst
 }
 if {![llength $rows]} {
   give_up "no search-pipeline registers in $database"
@@ -256,6 +264,199 @@ puts "Files: $fanout_file, $clone_file"
 puts ""
 
 set highest [tcl::mathfunc::max {*}[lmap row $rows {lindex $row $column}]]
+if {![llength $over_limit]} {
+  set result [format "%d search-pipeline registers are checked. The most loads on one\nregister are %d, against the limit of %d, and no register is over it." \
+    [llength $rows] $highest $limit]
+} else {
+  set result [format "%d search-pipeline registers are checked. %d drive more than %d\nloads, the most %d." \
+    [llength $rows] [llength $over_limit] $limit $highest]
+}
+
+# ---------------------------------------------------------------------------
+# Document
+# ---------------------------------------------------------------------------
+
+# Registers that load the same net at the same clock hold the same value, so
+# they form one copy set. The net and the clock are each traced back through
+# buffers and inverters to their first other driver, with the parity of the
+# inverters passed.
+proc signal_root {iterm} {
+  set parity 0
+  for {set depth 0} {$depth <= 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return [list unconnected $parity]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return [list [$net getName] $parity]
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $parity]
+    }
+    if {[regexp {INV} [[$inst getMaster] getName]]} {
+      set parity [expr {!$parity}]
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set iterm $input
+        break
+      }
+    }
+  }
+  give_up "buffer chain deeper than 64 at net [[$iterm getNet] getName]"
+}
+
+proc copy_key {inst} {
+  set data  [$inst findITerm D]
+  set clock [$inst findITerm CLK]
+  if {$data eq "NULL" || $clock eq "NULL"} {
+    return ""
+  }
+  return [concat [signal_root $data] [lindex [signal_root $clock] 0]]
+}
+
+if {$document ne ""} {
+  set sets [dict create]
+  foreach row $rows {
+    set name [lindex $row 0]
+    set key [copy_key [dict get $instances $name]]
+    if {$key ne ""} {
+      dict lappend sets $key $row
+    }
+  }
+
+  # A set's source is its first register in name order that carries no
+  # clone mark, and every other register of the set is a copy of it
+  set copies {}
+  set copy_sets [dict create]
+  dict for {key members} $sets {
+    if {[llength $members] < 2} continue
+    set members [lsort -dictionary -index 0 $members]
+    set originals [lsearch -all -inline -not -exact -index 7 $members clone]
+    if {![llength $originals]} {
+      set originals $members
+    }
+    set source [lindex $originals 0 0]
+    foreach member $members {
+      if {[lindex $member 0] ne $source} {
+        lappend copies [list {*}$member $source]
+      }
+    }
+    set family [lindex [lsearch -inline -exact -index 0 $members $source] 7]
+    dict incr copy_sets $family
+  }
+
+  set families [dict create]
+  foreach row $rows {
+    set kind [lindex $row 7]
+    if {$kind ne ""} {
+      dict lappend families $kind $row
+    }
+  }
+  set family_rule [join [lmap width {28 9 9 6 11 11} {string repeat = $width}] "  "]
+  set family_format "%-28s  %9s  %9s  %6s  %11s  %11s"
+  set family_table [list $family_rule \
+    [format $family_format Family Registers "Copy sets" Copies Loads "Worst slack"] $family_rule]
+  foreach kind [lsort [dict keys $families]] {
+    set members [dict get $families $kind]
+    set loads [lmap row $members {lindex $row 4}]
+    set copied [llength [lsearch -all -exact -index 7 $copies $kind]]
+    set set_count [expr {[dict exists $copy_sets $kind] ? [dict get $copy_sets $kind] : 0}]
+    lappend family_table [format $family_format [regsub {^planned: } $kind ""] [llength $members] \
+      $set_count $copied "[tcl::mathfunc::min {*}$loads] to [tcl::mathfunc::max {*}$loads]" \
+      [lowest [lmap row $members {lindex $row 5}]]]
+  }
+  lappend family_table $family_rule
+
+  set name_width 6
+  foreach copy $copies {
+    set name_width [expr {max($name_width, [string length [lindex $copy 0]] + 4, [string length [lindex $copy end]] + 4)}]
+  }
+  set copy_rule [join [lmap width [list $name_width $name_width 9 5 7] {string repeat = $width}] "  "]
+  set copy_format "%-${name_width}s  %-${name_width}s  %9s  %5s  %7s"
+  set copy_table [list $copy_rule [format $copy_format Copy Source "Pin loads" "Loads" "Slack"] $copy_rule]
+  foreach copy [lsort -index 7 [lsort -dictionary -index 0 $copies]] {
+    lassign $copy name group cell direct leaves slack_out slack_in kind source
+    lappend copy_table [format $copy_format "``$name``" "``$source``" $direct $leaves \
+      [expr {$slack_out eq "" ? "-" : $slack_out}]]
+  }
+  lappend copy_table $copy_rule
+
+  set tool_clones [lsearch -all -inline -exact -index 7 $rows clone]
+  if {[llength $tool_clones]} {
+    set repair_text "[llength $tool_clones] registers carry a clone mark from timing repair or\nfrom the project's own cloning. They are listed among the copies below,\neach against the register it was cloned from."
+  } else {
+    set repair_text "No register in this database carries a clone mark (``clone``, ``_copy``\nor ``_dup`` in its name), so timing repair cloned no register, and every\ncopy below is planned in the RTL."
+  }
+
+  set channel [open $document w]
+  puts $channel ".. [string repeat = 75]
+.. [file tail $document] : search register copies with loads and slack
+.. [string repeat = 75]
+
+=================================
+Ozona-BPS register clone list
+=================================
+
+After routing, no search-pipeline register of Ozona-BPS may drive more than
+$limit loads (Ozona-BPS specification, section 7.3). The broadcast values are
+therefore held in copies that the RTL plans, and any register that timing
+repair clones joins them. This document lists every copy with its source
+register, its loads and its slack.
+
+It is generated by ``scripts/register_fanout.tcl`` from the routed database
+of $run with the parasitics that sign-off extracted (``[file tail $spef]``),
+and ``make handoff-tables`` regenerates it.
+
+1 Fanout
+========
+
+$result
+
+Loads are the cell inputs and ports reached through buffers and inverters,
+and pin loads those on the register's own output net. Slack is the worst
+setup slack of the paths that a register launches, in ps, at the slow
+corner (SS) in the functional mode. A register without a timed path shows
+a dash.
+
+2 Copy families
+===============
+
+The table counts the registers of each family that the RTL plans, with
+their copies, the range of their loads and their worst slack. Registers
+that load the same net at the same clock, traced back through buffers and
+inverters, form one copy set. The first register of a set in name order is
+its source and the others are its copies. A family whose registers form no
+set, such as the one-hot selects, holds decoded values rather than copies.
+
+[join $family_table \n]
+
+3 Clones from timing repair
+===========================
+
+$repair_text
+
+4 Copies
+========
+
+The table lists every copy with its source, its pin loads and loads, and
+its slack. Register names are the instance names of the final netlist.
+Synthesis flattens a register array, so the copies of one vector appear as
+consecutive ranges of one name.
+
+[join $copy_table \n]"
+  close $channel
+  puts "Document: $document, [llength $copies] copies in [dict size [dict filter $sets script {key members} {expr {[llength $members] > 1}}]] sets"
+}
+
 if {![llength $over_limit]} {
   puts "register_fanout: PASS ([llength $rows] registers, most $counting $highest, limit $limit)"
   exit 0
