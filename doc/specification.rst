@@ -375,10 +375,19 @@ gated net is given to the tree builder.
 The tree is built from ``BUFx12_ASAP7_75t_SL`` buffers on an M5 wire
 model, and the clock gates are SLVT cells, because the LVT tree of run06
 reached 435 ps of insertion. The tree builder leaves the SRAMs out. After
-the tree is built, each SRAM clock pin gets a buffer of its own beside the
-pin, fed from the net that feeds the nearest register leaf buffer, so that
-the SRAM is clocked at the registers' depth and its 25 fF pin loads no leaf
-net.
+the tree is built, three changes are made ahead of timing repair.
+
+* A ``BUFx4_ASAP7_75t_L`` root buffer beside the clock pin drives the
+  tree, so that the port's driving cell no longer sees the wire up the
+  channel. A larger root buffer would move the mean below the agreed
+  window.
+* Each SRAM clock pin is fed from the tree net two levels above the
+  nearest register leaf buffer's input, through two ``BUFx12_ASAP7_75t_SL``
+  buffers, one beside the tap net's driver and one beside the pin. The
+  SRAM is then clocked ahead of the registers that drive its inputs, which
+  cuts the hold buffers at those inputs, and its 25 fF pin loads no tree
+  net.
+* The scan chains are reordered by leaf net (section 10).
 
 8.2 Mean insertion agreed with the neighbours
 ---------------------------------------------
@@ -432,7 +441,11 @@ added.
 Every flip-flop is an ASAP7 scan flip-flop of the SDFH family, and the
 flip-flops form eight chains, from ``scan_in[i]`` to ``scan_out[i]``,
 stitched in placement order by the project's own scan script, because the
-stock scan insertion does not work on this kit. The SDFH cells have only an
+stock scan insertion does not work on this kit. Once the clock tree is
+built, each chain keeps its flip-flops and ends, but the flip-flops on one
+leaf clock net are stitched next to each other. Shift paths between leaf
+nets with different arrival times needed most of the hold buffers of run
+09. The SDFH cells have only an
 inverting output QN, so the data inverts at every flip-flop of a chain, and
 the scan shift simulation predicts each chain's output from its length.
 
