@@ -157,11 +157,13 @@ resume-finish:
 # Every view is rebuilt from the routed database, and then checked: the
 # abstract's pins and obstructions, both netlists, each SDC read back at
 # both corners, and each timing model against the block's own timing.
-# RESULTS=folder takes the database and GDS of another run. Each corner's
+# They come from the ECO's results, and HANDOFF_RESULTS=folder takes the
+# database and GDS of another run. Each corner's
 # SPEF is its own extraction with the platform's only rule set.
 HANDOFF         ?= build/handoff
-HANDOFF_DB       = $(RESULTS)/6_final.odb
-HANDOFF_GDS      = $(RESULTS)/6_final.gds
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_DB       = $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_GDS      = $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_REPORTS  = $(HANDOFF)/reports
 HANDOFF_VIEWS    = bps.gds bps.lef bps.v bps_lvs.v bps_slow.spef bps_fast.spef \
                    bps_func.sdc bps_shift.sdc bps_slow.lib bps_fast.lib
@@ -234,30 +236,63 @@ handoff-tables:
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# Rebuilds from the RTL to GDS, runs the sign-off command on the final
-# database, then the project's own checks of the targets that the command
-# does not measure. Every step runs, and the target fails if any failed.
+# Rebuilds from the RTL to GDS, repairs the routed database against the
+# parasitics that sign-off extracts, runs the sign-off command on the
+# repaired database, then the project's own checks of the targets that the
+# command does not measure. Every step runs, and the target fails if any
+# failed.
 OWN_CHECKS = check-final slvt-share stage-slack register-fanout clock-tree scan-shift reset-xcheck
 
-.PHONY: signoff own-checks check-final
+ECO_RESULTS      = $(WORK)/results/asap7/bps/eco
+PRE_ECO          = build/signoff/pre-eco
+ECO_PARASITICS   = $(PRE_ECO)/parasitics
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN  ?= 0
+
+.PHONY: signoff own-checks check-final eco-parasitics eco
 
 check-final:
 	openroad -exit -no_init -threads $(NUM_CORES) -python scripts/check_floorplan.py \
-	  $(RESULTS)/6_final.odb flow/config.mk
+	  $(ECO_RESULTS)/6_final.odb flow/config.mk
 
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check DB=$(RESULTS)/6_final.odb || failed="$$failed $$check"; \
+	  $(MAKE) $$check DB=$(ECO_RESULTS)/6_final.odb || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+# Sign-off's own extraction of the routed database, before the ECO. Its
+# variant is set back to base so that it reads the flow's database.
+eco-parasitics:
+	signoff run signoff/bps.toml --only parasitics -D variant=base -j $(SIGNOFF_JOBS) \
+	  --out $(PRE_ECO)
+
+# The ECO writes 6_1_fill.odb of the variant eco, from which the flow's
+# last steps write the final database, netlist and GDS. With nothing to
+# repair, the routed database passes through unchanged.
+eco: eco-parasitics
+	@for input in $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
+	    $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef; do \
+	  test -s $$input || { echo "eco: $$input is missing or empty"; exit 2; }; \
+	done
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_DB=$(RESULTS)/6_final.odb \
+	  ECO_SPEF_SLOW=$(ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/FF.spef \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # The own checks read the parasitics that sign-off extracted.
 SIGNOFF_SPEF = build/signoff/bps/parasitics
 
 signoff: finish
 	@status=0; \
+	$(MAKE) eco || status=1; \
 	signoff run signoff/bps.toml -j $(SIGNOFF_JOBS) --out build/signoff/bps || status=1; \
 	$(MAKE) own-checks SPEF=$(SIGNOFF_SPEF)/SS.spef SPEF_SLOW=$(SIGNOFF_SPEF)/SS.spef \
 	  SPEF_FAST=$(SIGNOFF_SPEF)/FF.spef || status=1; \

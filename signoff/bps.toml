@@ -9,10 +9,15 @@ patience = 4
 # ---------------------------------------------------------------------------
 # Built views
 # ---------------------------------------------------------------------------
+# The ECO stage writes the signed-off database. Its own extraction run
+# reads the routed database of the flow with -D variant=base.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/bps/results/asap7/bps/base/1_2_yosys.v"
-odb   = "build/bps/results/asap7/bps/base/6_final.odb"
-gds   = "build/bps/results/asap7/bps/base/6_final.gds"
+odb   = "build/bps/results/asap7/bps/$variant/6_final.odb"
+gds   = "build/bps/results/asap7/bps/$variant/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

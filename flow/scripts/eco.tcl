@@ -1,0 +1,337 @@
+# ===========================================================================
+# eco.tcl : timing and electrical repair on the routed database
+# ===========================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set summary      $::env(REPORTS_DIR)/eco_summary.txt
+set started      [clock seconds]
+
+proc step {name} {
+  utl::info FLW 940 [format "eco: %s at %d s, %.1f GB resident" $name \
+    [expr {[clock seconds] - $::started}] [expr {[exec ps -o rss= -p [pid]] / 1048576.0}]]
+}
+
+# ---------------------------------------------------------------------------
+# Database, constraints and parasitics
+# ---------------------------------------------------------------------------
+
+read_db $::env(ECO_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The constraints are read as after the tree, in the flow's merged mode, so
+# that hold on the shift paths is repaired along with the functional paths.
+set ::clock_tree_built 1
+foreach sdc $::env(BPS_SDC) {
+  source $sdc
+}
+set_propagated_clock [all_clocks]
+
+# Sign-off extracts one RC corner. Each file is still read for its own
+# corner, because a single read_spef leaves the fast corner's hold a few ps
+# away from sign-off's.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+step "parasitics read"
+
+# ---------------------------------------------------------------------------
+# Figures
+# ---------------------------------------------------------------------------
+
+# Setup is judged at the slow corner and hold at the fast one, as in
+# sign-off. Slew, capacitance and fanout count over both corners.
+proc figures {} {
+  return [dict create \
+    setup_slow  [worst_slack -corner slow -max] \
+    setup_fast  [worst_slack -corner fast -max] \
+    hold_slow   [worst_slack -corner slow -min] \
+    hold_fast   [worst_slack -corner fast -min] \
+    tns_setup   [total_negative_slack -corner slow -max] \
+    tns_hold    [total_negative_slack -corner fast -min] \
+    slew        [violations -max_slew] \
+    capacitance [violations -max_capacitance] \
+    fanout      [violations -max_fanout]]
+}
+
+# The timer's own fanout count crashes where no fanout limit is set, so
+# every kind is counted from its report.
+proc violations {kind} {
+  sta::redirect_string_begin
+  report_check_types $kind -violators -max_count 100000 -no_line_splits
+  set text [sta::redirect_string_end]
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
+# Master, location and the net on each pin, by instance name.
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $cells
+}
+
+set before [figures]
+utl::info FLW 941 [format "eco: before, setup %.2f ps (slow), hold %.2f ps (fast), %d slew, %d capacitance, %d fanout violations" \
+  [dict get $before setup_slow] [dict get $before hold_fast] [dict get $before slew] \
+  [dict get $before capacitance] [dict get $before fanout]]
+
+set violating [expr {[dict get $before setup_slow] < $setup_margin
+                     || [dict get $before hold_fast] < $hold_margin
+                     || [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
+
+set added    {}
+set removed  {}
+set resized  {}
+set moved    {}
+set rerouted {}
+set after    $before
+
+if {$violating} {
+  # -------------------------------------------------------------------------
+  # Repair
+  # -------------------------------------------------------------------------
+
+  remove_fillers
+  set original [snapshot]
+  global_route -start_incremental
+  step "incremental routing started"
+
+  # The repair of slew and capacitance runs only where sign-off's parasitics
+  # show a violation, and before any parasitics source is set, because on
+  # the detailed-routed nets it finds no global routes to rebuffer along.
+  # Its nets then carry no wire load until they are extracted again. It
+  # repairs to the limits themselves, since the flow's 20% margins would
+  # reopen hundreds of nets that sign-off passes.
+  if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
+    repair_design -slew_margin 0 -cap_margin 0 -verbose
+    step "electrical repair done"
+  }
+
+  # Changed nets take their parasitics from incremental global routes, and
+  # every other net keeps sign-off's. Rebuffering, cloning and buffer
+  # removal need global routes of nets that only have detailed wires, so
+  # setup is repaired by sizing and pin swaps alone.
+  est::set_parasitics_src detailed_routing
+  set skipped {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+  repair_timing -setup -setup_margin $setup_margin {*}$skipped -verbose
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$skipped -verbose
+  step "timing repair done"
+
+  set repaired [snapshot]
+  dict for {name cell} $repaired {
+    if {![dict exists $original $name]} {
+      lappend added $name
+    } elseif {[lindex $cell 0] ne [lindex [dict get $original $name] 0]} {
+      lappend resized $name
+    }
+  }
+  dict for {name cell} $original {
+    if {![dict exists $repaired $name]} {
+      lappend removed $name
+    }
+  }
+
+  # -------------------------------------------------------------------------
+  # Placement
+  # -------------------------------------------------------------------------
+
+  # Only new and resized cells may move. The rest are locked for the
+  # legalizer and released afterwards.
+  set changed {}
+  foreach name [concat $added $resized] {
+    dict set changed $name 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  step "placement legalized"
+
+  # -------------------------------------------------------------------------
+  # Wires of changed nets
+  # -------------------------------------------------------------------------
+
+  # A net is rerouted when a cell on it was added, removed, resized, moved
+  # or had a pin connected elsewhere. Every other wire stays as routed.
+  set placed [snapshot]
+  set touched {}
+  dict for {name cell} $placed {
+    lassign $cell master location nets
+    if {[dict exists $original $name]} {
+      set old [dict get $original $name]
+      if {$master eq [lindex $old 0] && $location eq [lindex $old 1] && $nets eq [lindex $old 2]} {
+        continue
+      }
+      if {$location ne [lindex $old 1] && ![dict exists $changed $name]} {
+        lappend moved $name
+      }
+      foreach {pin net} [lindex $old 2] {
+        dict set touched $net 1
+      }
+    }
+    foreach {pin net} $nets {
+      dict set touched $net 1
+    }
+  }
+  foreach name $removed {
+    foreach {pin net} [lindex [dict get $original $name] 2] {
+      dict set touched $net 1
+    }
+  }
+
+  set block [ord::get_db_block]
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+  utl::info FLW 942 [format "eco: %d cells added, %d removed, %d resized, %d moved, %d nets to reroute" \
+    [llength $added] [llength $removed] [llength $resized] [llength $moved] [llength $rerouted]]
+  if {[llength $moved]} {
+    utl::warn FLW 943 "eco: cells moved although unchanged: [lrange $moved 0 9]"
+  }
+
+  # -------------------------------------------------------------------------
+  # Routing
+  # -------------------------------------------------------------------------
+
+  if {[llength $rerouted]} {
+    global_route -end_incremental \
+      -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+    step "global routing done"
+
+    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+    if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+      lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    }
+
+    # The router can stop with DRT-1231 on a pin of a net that the repair
+    # never touched. That net's wires are destroyed as well and the router
+    # runs again, at most three times.
+    for {set attempt 1} {1} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {detailed_route {*}$route_args} message]
+      set log [utl::teeStringEnd]
+      if {!$failed} break
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+      if {$attempt == 3 || ![llength $pins]} {
+        error $message
+      }
+      foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          error "eco: DRT-1231 names $pin, which has no net"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        lappend rerouted [$net getName]
+        utl::warn FLW 944 "eco: $pin has no access point, [$net getName] is rerouted"
+      }
+    }
+    step "detailed routing done"
+
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations > 0} {
+      utl::error FLW 946 "eco: $violations routing violations remain, listed in eco_route_drc.rpt"
+    }
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  step "fill done"
+
+  # -------------------------------------------------------------------------
+  # Figures after repair
+  # -------------------------------------------------------------------------
+
+  # The changed nets have no sign-off parasitics yet, so the whole database
+  # is extracted with the platform's rules for the figures after repair.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco.spef
+  read_spef -corner slow $::env(RESULTS_DIR)/eco.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/eco.spef
+  set after [figures]
+  step "extracted"
+} else {
+  utl::info FLW 945 [format "eco: nothing to change, setup %.2f ps against %s, hold %.2f ps against %s, no slew, capacitance or fanout violation" \
+    [dict get $before setup_slow] $setup_margin [dict get $before hold_fast] $hold_margin]
+}
+
+# ---------------------------------------------------------------------------
+# Output
+# ---------------------------------------------------------------------------
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+set file [open $summary w]
+puts $file "ECO on [file normalize $::env(ECO_DB)]"
+puts $file "Parasitics before: [file normalize $::env(ECO_SPEF_SLOW)] (slow), [file normalize $::env(ECO_SPEF_FAST)] (fast)"
+puts $file [format "Margins: setup %s ps, hold %s ps" $setup_margin $hold_margin]
+puts $file ""
+puts $file [format "%-26s %12s %12s" Figure Before After]
+foreach {key label} {
+  setup_slow  "setup slack, slow (ps)"
+  setup_fast  "setup slack, fast (ps)"
+  hold_slow   "hold slack, slow (ps)"
+  hold_fast   "hold slack, fast (ps)"
+  tns_setup   "setup TNS, slow (ps)"
+  tns_hold    "hold TNS, fast (ps)"
+  slew        "slew violations"
+  capacitance "capacitance violations"
+  fanout      "fanout violations"
+} {
+  set digits [expr {$key in {slew capacitance fanout} ? 0 : 2}]
+  puts $file [format "%-26s %12.*f %12.*f" $label $digits [dict get $before $key] $digits [dict get $after $key]]
+}
+puts $file ""
+puts $file [format "%-26s %12d" "cells added" [llength $added]]
+puts $file [format "%-26s %12d" "cells removed" [llength $removed]]
+puts $file [format "%-26s %12d" "cells resized" [llength $resized]]
+puts $file [format "%-26s %12d" "nets rerouted" [llength [lsort -unique $rerouted]]]
+if {!$violating} {
+  puts $file ""
+  puts $file "Nothing to change: the database is written unchanged."
+} else {
+  puts $file ""
+  puts $file "After: parasitics extracted from the repaired database with the platform's rules."
+  foreach name $added {
+    puts $file "added   $name [[[[ord::get_db_block] findInst $name] getMaster] getName]"
+  }
+  foreach name $resized {
+    puts $file "resized $name [[[[ord::get_db_block] findInst $name] getMaster] getName]"
+  }
+  foreach name $removed {
+    puts $file "removed $name"
+  }
+}
+close $file
+step "written"
