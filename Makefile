@@ -246,8 +246,8 @@ OWN_CHECKS = check-final slvt-share stage-slack register-fanout clock-tree scan-
 ECO_RESULTS      = $(WORK)/results/asap7/bps/eco
 PRE_ECO          = build/signoff/pre-eco
 ECO_PARASITICS   = $(PRE_ECO)/parasitics
-ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN  ?= 0
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN  ?= 2
 
 .PHONY: signoff own-checks check-final eco-parasitics eco
 

@@ -180,7 +180,18 @@ if {$violating} {
     lassign $cell master location nets
     if {[dict exists $original $name]} {
       set old [dict get $original $name]
-      if {$master eq [lindex $old 0] && $location eq [lindex $old 1] && $nets eq [lindex $old 2]} {
+      if {$master eq [lindex $old 0] && $location eq [lindex $old 1]} {
+        # A cell that stays where it was keeps the wires of its other pins,
+        # and only a pin moved to another net takes both nets along.
+        set old_nets [lindex $old 2]
+        foreach {pin net} $nets {
+          if {![dict exists $old_nets $pin] || [dict get $old_nets $pin] ne $net} {
+            dict set touched $net 1
+            if {[dict exists $old_nets $pin]} {
+              dict set touched [dict get $old_nets $pin] 1
+            }
+          }
+        }
         continue
       }
       if {$location ne [lindex $old 1] && ![dict exists $changed $name]} {
