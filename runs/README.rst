@@ -23,6 +23,8 @@ run07  3       GDS, sign-off        1.3         0          2.6         0        
 run08  3       global placement     n/a         n/a        n/a         n/a        n/a    n/a
 run09  3       GDS, sign-off        12.6        0          1.7         0          0      9,953
 run10  3       synthesis, rtl only  n/a         n/a        n/a         n/a        n/a    n/a
+run11  3       detailed route, cut  12.1        n/a        n/a         0          n/a    n/a
+run12  3       GDS, sign-off        12.9        0          -1.0        0          0      9,728
 =====  ======  ===================  ==========  =========  ==========  =========  =====  =========
 
 For runs 01 and 02, hold is the flow's fast-corner figure before any hold
@@ -40,6 +42,12 @@ placement with ODB-0369, because the new scan-out port buffer was marked
 dont_touch before its pins were connected.
 Run 10 synthesized the RTL without its constant flops and ran only
 sign-off's register comparison on that netlist.
+Run 11 built commit bd77e5e and was stopped in its detailed route's third
+iteration so that run 12, a whole ``make signoff`` of a later commit with
+the same flow inputs, had the memory. Its figures are the flow's at global
+route, and its router figures matched run 12's to the violation.
+Run 12's figures are sign-off's on its routed database before the ECO,
+whose routed repair was stopped twice (its record).
 
 ``signoff.csv`` is written by ``signoff run signoff/bps.toml --record``. Its
 row comes from run 09's database, signed off again with ``--record`` after
