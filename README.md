@@ -7,15 +7,20 @@ SRS estimates, normalizes it to a block exponent, and returns the beam pair
 macro on ASAP7 at 1.125 GHz with five SRAMs, built from hand-written
 SystemVerilog with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-The block is **not signed off**. `make signoff` on a clean checkout builds
-it to GDS and runs the whole sign-off and the own checks; the latest such
-run is run 09 (commit 75a332d), whose verdict is `SIGNOFF OPEN`: every
-check passes except `rtl`, which stands in `signoff/pending`. The RTL is
-frozen at commit 319d6a6 (section 16 of the specification).
+The block is **not signed off**. The latest whole run is run 12
+(`make signoff` on a clean checkout of commit 62362b9, sign-off of its
+routed database before the ECO). Its verdict is `SIGNOFF FAIL`: 25 checks
+pass, including the register comparison `rtl` that runs 06 to 09 missed,
+and three timing checks fail by small margins (hold -1.0 ps on one scan-in
+path, one data net over the slew limit, one clock leaf net at 62.4 ps
+slew at the typical corner). The ECO stage meant to repair them did not
+route clean in this run. Release 1.0 has not been made. The RTL was frozen
+at commit 319d6a6 and changed once after that, at 0d0ae87, for the
+register comparison (section 16 of the specification).
 
 ![routed layout, cells coloured by unit](runs/layout_final.png)
 
-The picture shows run 09's routed database, with the standard cells coloured
+The picture shows run 12's routed database, with the standard cells coloured
 by unit (grey for tree, repair and hold buffers) and the five SRAMs in dark
 grey.
 
@@ -24,61 +29,89 @@ grey.
 The table lists each target of the specification against the latest
 measured figure and the run that produced it. Run names refer to the
 records in `runs/`. Sign-off figures use the parasitics that sign-off
-extracts; the own checks of run 09 read the same files.
+extracts, and the own checks read the same files. Figures of run 12 come
+from its routed database before the ECO, built from commit 62362b9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | 888 ps, no negative slack | worst +12.6 ps (func, SS) | run09 |
-| Hold, every mode and corner | no negative slack | worst +1.7 ps (FF) | run09 |
-| Sustained rate | at most 528 cycles a vector | 528 (`bench_vector_cycles`) | run09, bench `test=workload` |
-| Search latency, address to best-pair register | at most 11 cycles | 8 cycles (RTL assertion) | bench |
+| Core clock, setup, every mode and corner | 888 ps, no negative slack | worst +12.9 ps (func, SS) | run12 |
+| Hold, every mode and corner | no negative slack | **-1.0 ps** (FF, scan_in[0] to the first flop of chain 0, 1 of 21,015 endpoints, miss) | run12 |
+| Slew and capacitance | Liberty limits | **39 to 46 pins over 320 ps** on one 140-load net (miss) | run12 |
+| Clock slew | at most 60 ps | **62.4 ps** at TT on 7 pins of one ingress leaf net (miss) | run12 |
+| Sustained rate | at most 528 cycles a vector | 528 (`bench_vector_cycles`) | run12, bench `test=workload` |
+| Search latency, address to best-pair register | at most 11 cycles | 8 cycles (RTL assertion `search_latency`, every run) | bench |
 | Port-visible latency | 737 cycles (specification) | 737 | bench `test=latency` |
-| Bit-exact selections | every word | 11 of 11 runs pass on RTL, synthesized and final netlists | run09 |
-| Cells | about 50,000 (LANES 3 to 6) | 64,537 synthesized, 60,162 logic cells, LANES = 3 | run09 |
-| Outline | about 1.4:1 at 54% | core 204.01 x 145.53 um (1.40:1), 54.0% at placement | run09 |
-| Clock insertion, skew (SRAMs counted) | at most 350 ps, 80 ps | 349.1 ps, 71.1 ps slow; 230.0 ps, 57.1 ps fast | run09 |
-| Mean insertion window | 300 +- 25 ps slow, 180 +- 25 ps fast | 288.0 ps slow, 181.5 ps fast | run09 |
-| SLVT share | at most 32% | 9.13% of 71,876 cells | run09 |
-| Stage balance | within 133 ps | spread 53.1 ps | run09 |
-| Search-register fanout | at most 24 | 24 at most, 0 over | run09 |
-| Static IR drop | at most 3% per rail | 0.70% | run09 |
-| DRC, LVS | clean | 0 judged DRC violations, LVS pass | run09 |
-| Antennas | clean | not judged: the kit has no antenna rules | run09 |
-| RTL against final netlist | every register | 56 of 10,104 registers differ (miss) | run09 |
+| Bit-exact selections | every word | 12 of 12 runs pass on RTL, synthesized and final netlists | run12 |
+| RTL against final netlist | every register | 7 of 7 items pass (`rtl`) | run12 |
+| Cells | about 50,000 (LANES 3 to 6) | 64,448 synthesized at LANES = 3, 68,778 after routing (specification section 11) | run12 |
+| Outline | about 1.4:1 at 54% | die 208.01 x 149.80 um (31,160 um^2, 1.389:1), 54.2% at placement | run12 |
+| Clock insertion, skew (SRAMs counted) | at most 350 ps, 80 ps | 346.3 ps, 60.1 ps slow; 231.2 ps, 51.1 ps fast | run12 |
+| Mean insertion window | 300 +- 25 ps slow, 180 +- 25 ps fast | 294.2 ps slow, 189.6 ps fast | run12 |
+| SLVT share | at most 32% | 8.77% of 68,778 cells | run12 |
+| Stage balance | within 133 ps | spread 85.7 ps (`doc/stage_slack.rst`) | run12 |
+| Search-register fanout | at most 24 | 24 at most, 0 over (`doc/clone_list.rst`) | run12 |
+| Static IR drop | at most 3% per rail | 2.36% | run12 |
+| DRC, LVS | clean | 0 judged DRC violations, LVS pass | run12 |
+| Antennas | clean | not judged: the kit has no antenna rules | run12 |
+| Power | reported | 53.0 mW in the workload | run12 |
 
 ## Status
 
 Closed:
 - Specification, port interface, integration notes and the plan review
-  table in `doc/`.
+  table in `doc/`, with the cell count and area budget re-derived from
+  synthesis (specification section 11) and the copies that synthesis keeps
+  (section 7.3).
 - Reference model and generated test cases; self-checking testbench with
-  11 runs, passing on the RTL and, in sign-off, on the synthesized and final
-  netlists; coverage 100% of lines and branches with one written exclusion,
-  and mutants, both in CI.
-- Full RTL at LANES = 3 with the real SRAM macros, scan ports and clock
-  gates, frozen at commit 319d6a6.
-- Constraints by mode, floorplan, pin, power-grid, scan and clock-tree
-  hooks; the flow to GDS with no routing violation; `make handoff` for the
-  hand-off views (GDS, LEF, netlist, SPEF, Liberty per corner, SDC per mode).
-- The whole sign-off and every own check, run by `make signoff` (run 09).
+  12 runs (including `test=lowbits`, near-ties decided in tree 2's low
+  adder, and reset at minimum length, in mid-transfer and before the first
+  transfer), passing on the RTL and on the synthesized and final netlists;
+  coverage 100% of lines and branches with one written exclusion, and
+  mutants, both in CI.
+- The register comparison: flops that always held a constant are out of
+  the RTL (run 10), and `rtl` passes on the final netlist (run 12).
+- Clock pin wholly inside the outline, with the floorplan check failing on
+  any pin shape outside the die (it failed on run 09's database).
+- Hold buffers from 6,091 to 1,004, by chain order per leaf net and SRAM
+  clocks fed earlier, with the hold classes in the flow log (run 12).
+- `make handoff` writes and checks every view: abstract with pins inside
+  the outline, netlist with and without physical cells, SPEF per corner,
+  Liberty per corner without the driving cell, standalone SDC per mode;
+  `make handoff-tables` writes the stage slack table and clone list.
 
-Open, and listed in `signoff/pending`:
-- Sign-off's `rtl` check: 56 registers of tree 2's low-bit adder
-  (`metric_sum[17:1]` and `metric_carry[0]` of each lane) have next states
-  that differ from the RTL in its register comparison, in runs 06, 07 and
-  09. Equivalence of the synthesized and final netlists and the gate-level
-  bench pass. The cause has not been found.
+Open:
+- Sign-off of run 12 fails on hold (-1.0 ps, one scan-in path), data slew
+  (one 140-load net) and clock slew (62.4 ps at TT on one leaf net). The
+  first two are what the ECO stage found and repaired, but its incremental
+  detailed route walked the whole die at about 16 minutes an iteration,
+  stopped on DRT-1231 at a pin it never touched and restarted with more
+  violations, so both attempts were stopped. The clock slew miss is new
+  with the restructured tree and not yet repaired.
+- Clock insertion is 346.3 ps at the slow corner, inside the 350 ps limit
+  but above the 335 ps aimed at; the latest sink is an aligner register
+  behind its clock gate.
+- `runs/signoff.csv` still holds run 09's record, so sign-off's `record`
+  check fails until a passing run is recorded.
+- Release 1.0 (`signoff run --release`, release notes, tag) waits for a
+  passing run.
 
 Weak points, not misses:
-- Insertion delay has 0.9 ps of margin at the slow corner; the latest sinks
-  are the SRAM clock pins, behind their own buffers.
-- Within run 09 the own clock check failed only because the fast-corner
-  mean had no published figure yet. With the published 180 ps it passes on
-  the same database and parasitics (`runs/run09_freeze_signoff.rst`).
-- No ECO stage exists yet; run 09 needed none.
-- The clock pin's M5 shape straddles the south edge of the outline
-  (y -0.25 to 0.25 um), as the pin hook places it; the hand-off views have
-  the further limits listed in the integration notes, section 1.
+- IR drop rose from 0.70% (run 09) to 2.36% (run 12), inside the 3% limit;
+  the cause was not looked into.
+- Stage spread grew from 53.1 to 85.7 ps, inside the 133 ps limit.
+- The ECO stage's repair path has not yet routed clean; with nothing to
+  repair it passes the database through unchanged.
+- The RTL assertion `credit_bound` of the egress can fire before the first
+  reset in a simulation that starts from random state, since its disable
+  term is the registered reset; the bench starts the RTL from reset.
+- The timing models keep only the latest clock-to-output delay, so an
+  output hold check at the top from them is optimistic (integration notes,
+  section 1).
+- Two mutants survive in run 12's draw: bit 3 of the accumulator's
+  start word number stuck at 0 (`bps_accumulator.sv`, `s0_word_q`), and
+  bit 0 of a constant in the search's pending-noise load
+  (`bps_search.sv`, `pending_noise`). Both lie in states that no port
+  input was found to reach, and no test yet kills them.
 
 ## Building and testing
 
@@ -95,8 +128,10 @@ Other entry points:
 | `make resume-cts`, `resume-route`, `resume-finish` | restart from the saved database of the stage before |
 | `make early` | sign-off's early checks on the placed database |
 | `make check-floorplan` | floorplan, pin, macro, supply and scan-chain check |
-| `make signoff` | rebuilds to GDS, runs `signoff run` and every own check |
-| `make handoff` | GDS, LEF, netlist, SPEF, Liberty and SDC from the routed database into `build/handoff` |
+| `make signoff` | rebuilds to GDS, runs the ECO stage, `signoff run` and every own check |
+| `make eco` | sign-off's extraction of the routed database, then the scripted ECO into the variant `eco` |
+| `make handoff` | GDS, LEF, netlists, SPEF, Liberty and SDC from the ECO's database (`HANDOFF_RESULTS=` for another) into `build/handoff`, then checked |
+| `make handoff-tables RUN=name` | stage slack table and clone list documents from the routed database |
 | `make slvt-share`, `stage-slack`, `register-fanout`, `clock-tree` | own checks on a database (`DB=`, optional `SPEF=`) |
 | `make scan-shift`, `reset-xcheck`, `lanes-check`, `mutants`, `coverage` | own simulations and sign-off subsets |
 
