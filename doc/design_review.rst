@@ -76,7 +76,8 @@ covers it.
      - medium
      - The handshakes are gated by the same registered reset as the logic
        behind them, and the one-cycle lag is specified.
-     - test=reset
+     - test=reset, with the minimum-length reset from the start state and
+       a reset at an edge that moves a beat and a word
    * - R7
      - One copy per lane of the exponent or the pair select still drives
        34 to 256 loads, against the limit of 24 on search-pipeline
@@ -86,7 +87,8 @@ covers it.
        exponent copies and three pair index copies per lane, and one noise
        copy per lane, listed as planned clones.
      - register fanout and clone list on the routed database: 187 registers
-       over in run 02, 2 over in run 06, none in run 09 (24 loads at most)
+       over in run 02, 2 over in run 06, none in runs 09 and 12 (24 loads at
+       most)
    * - R8
      - One clock gate per enable group with its own trunk gives 84 ps of
        skew at 72 gates on this kit, over the 80 ps limit.
@@ -94,8 +96,9 @@ covers it.
      - Coarse gating (tens of gates), every gated net given to the tree
        builder, and the SRAM clock pins counted in the skew.
      - clock insertion and skew on the routed database, SRAM clock pins
-       counted: run 09 reads 349.1 ps insertion and 71.1 ps skew at the
-       slow corner, 230.0 ps and 57.1 ps at the fast corner
+       counted: run 12 reads 346.3 ps insertion and 60.1 ps skew at the
+       slow corner, 231.2 ps and 51.1 ps at the fast corner (run 09: 349.1
+       and 71.1 ps slow)
    * - R9
      - With the south SRAMs in R0 and MY, their read data sits at the
        die's south edge, 34.5 um from the central band, adding 15 to
@@ -103,7 +106,8 @@ covers it.
      - medium
      - South row in R180 and MX, so every read-data field faces the
        central band.
-     - floorplan check
+     - floorplan check, on every CI landing and on run 12's routed
+       database
    * - R10
      - A stage with two 35-bit compares (about 400 ps) beside a multiplier
        tree stage (about 800 ps) differs by about 400 ps of slack, against
@@ -112,8 +116,8 @@ covers it.
      - Lane compare and running best merged into one stage, and the stages
        re-cut from the first placed timing until their depths match.
      - per-stage slack table: spread 315.5 ps in run 02, 202.0 ps in
-       run 06, and 53.1 ps in run 09 after the scalers moved into the
-       align stage
+       run 06, 53.1 ps in run 09 after the scalers moved into the align
+       stage, and 85.7 ps in run 12
    * - S1
      - A configuration read and a search both claim the last output-queue
        entry. The read did not count against the free entries until its
@@ -133,14 +137,14 @@ covers it.
      - medium
      - An agreed mean insertion of 300 ps with a 25 ps tolerance added to
        every port budget, checked at both limits at every corner.
-     - SDC port budgets, clock insertion and skew: mean 288.0 ps at the
-       slow corner in run 09 (window 300 +- 25 ps), 181.5 ps at the fast
-       corner against the published 180 ps
+     - SDC port budgets, clock insertion and skew: mean 294.2 ps at the
+       slow corner in run 12 (window 300 +- 25 ps), 189.6 ps at the fast
+       corner (window 180 +- 25 ps)
 
 2 Status
 ========
 
 The testbench runs, the egress assertions and the floorplan check run in CI
-on every landing. R7, R8, R9, R10 and S2 are measured on run 09's routed
+on every landing. R7, R8, R9, R10 and S2 are measured on run 12's routed
 database by the own checks that ``make signoff`` runs, and each meets its
-limit there.
+limit there. Run 12 as a whole is not signed off (its record).

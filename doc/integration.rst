@@ -19,10 +19,14 @@ and the design in the Ozona-BPS specification. The block's outline is
 =======
 
 ``make handoff`` builds the views below from the routed database into
-``build/handoff`` and then checks them. ``RESULTS=folder`` takes the
-database and GDS of another run. The figures quoted in these notes come
-from the views of run 09. Every figure that sign-off measures is given in
-the table of targets and results in the README.
+``build/handoff`` and then checks them. By default they come from the ECO
+stage's database, and ``HANDOFF_RESULTS=folder`` takes the database and GDS
+of another run. The figures quoted in these notes come from the views of
+run 09. The views of run 12's routed database (before its ECO) were also
+written and passed every check, with the models within 2 ps of the block
+timed without driver and derates at both corners. Run 12 is not signed
+off, so no view of it is released. Every figure that sign-off measures is
+given in the table of targets and results in the README.
 
 ==========  ==================  =============================================  ================
 View        File                Content                                        Corners, modes
@@ -75,8 +79,8 @@ The views have the limits below.
 ==========  ==========================================================================
 View        Limit
 ==========  ==========================================================================
-GDS         It is the flow's merged layout. In run 09 the clock pin's M5 shape
-            still reaches 0.25 um below the outline (section 2).
+GDS         It is the flow's merged layout. From run 12 on the clock pin's M5
+            shape lies inside the outline; in run 09 it reached 0.25 um below.
 LEF         The pins keep only their shapes inside the outline, and M1 to M7 are
             obstructed over the whole outline, except a clearance of two tracks
             (96 nm on M4 and M5, 128 nm on M7) around every pin shape. The top
@@ -169,9 +173,9 @@ Port              Dir  Width  Edge   Layer  Span (um)            func      shift
 ================  ===  =====  =====  =====  ===================  ========  ========
 
 The clock pin lies wholly inside the outline at the middle of the south
-edge, x = 104.016 to 104.040 um. Run 09's database still holds the older
-shape from y = -0.25 to 0.25 um. Its abstract keeps the part inside the
-outline, from y = 0, and its GDS the whole shape.
+edge, x = 104.016 to 104.040 um, y = 0 to 0.5 um, on a vertical M5
+track (run 12). Run 09's database held the older shape from y = -0.25 to
+0.25 um, of which its abstract kept the part inside the outline.
 
 Every budget counts from the mean clock arrival at the registers (section
 4). The block's constraints add the 25 ps tolerance of the mean to each
