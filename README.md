@@ -13,8 +13,9 @@ routed database before the ECO). Its verdict is `SIGNOFF FAIL`: 25 checks
 pass, including the register comparison `rtl` that runs 06 to 09 missed,
 and three timing checks fail by small margins (hold -1.0 ps on one scan-in
 path, one data net over the slew limit, one clock leaf net at 62.4 ps
-slew at the typical corner). The ECO stage meant to repair them did not
-route clean in this run. Release 1.0 has not been made. The RTL was frozen
+slew at the typical corner), as does `record`, because `runs/signoff.csv`
+still holds run 09's figures. The ECO stage meant to repair the first two
+did not route clean in this run. Release 1.0 has not been made. The RTL was frozen
 at commit 319d6a6 and changed once after that, at 0d0ae87, for the
 register comparison (section 16 of the specification).
 
