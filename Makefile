@@ -290,10 +290,14 @@ eco: eco-parasitics
 # The own checks read the parasitics that sign-off extracted.
 SIGNOFF_SPEF = build/signoff/bps/parasitics
 
+# SIGNOFF_ARGS passes options to the sign-off run, such as --record and
+# --release for a release run.
+SIGNOFF_ARGS ?=
+
 signoff: finish
 	@status=0; \
 	$(MAKE) eco || status=1; \
-	signoff run signoff/bps.toml -j $(SIGNOFF_JOBS) --out build/signoff/bps || status=1; \
+	signoff run signoff/bps.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/bps || status=1; \
 	$(MAKE) own-checks SPEF=$(SIGNOFF_SPEF)/SS.spef SPEF_SLOW=$(SIGNOFF_SPEF)/SS.spef \
 	  SPEF_FAST=$(SIGNOFF_SPEF)/FF.spef || status=1; \
 	exit $$status

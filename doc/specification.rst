@@ -377,10 +377,12 @@ model, and the clock gates are SLVT cells, because the LVT tree of run06
 reached 435 ps of insertion. The tree builder leaves the SRAMs out. After
 the tree is built, three changes are made ahead of timing repair.
 
-* A ``BUFx4_ASAP7_75t_L`` root buffer beside the clock pin drives the
+* A ``BUFx8_ASAP7_75t_L`` root buffer beside the clock pin drives the
   tree, so that the port's driving cell no longer sees the wire up the
-  channel. A larger root buffer would move the mean below the agreed
-  window.
+  channel. Its size places the latest sink under 335 ps at the slow
+  corner while the mean stays inside the agreed window: a ``BUFx4`` there
+  gave 346.3 ps with a mean of 294.2 ps (run 12), and a ``BUFx12`` moves
+  the mean below the window.
 * Each SRAM clock pin is fed from the tree net two levels above the
   nearest register leaf buffer's input, through two ``BUFx12_ASAP7_75t_SL``
   buffers, one beside the tap net's driver and one beside the pin. The

@@ -89,10 +89,14 @@ export HOLD_SLACK_MARGIN   = 10
 # 20 ps off the worst hold miss at their inputs.
 export SRAM_CLOCK_TAP_LEVELS = 2
 
-# The root buffer beside the clock pin is a small LVT cell on purpose. A
-# BUFx12 there moved every sink 29 ps earlier at the slow corner, which
-# puts the mean below the window agreed with the neighbours.
-export CLOCK_ROOT_BUFFER   = BUFx4_ASAP7_75t_L
+# The root buffer beside the clock pin sets where the mean and the latest
+# sink fall. With BUFx4_ASAP7_75t_L (run 12) the slow corner read 346.3 ps
+# of insertion with a mean of 294.2 ps; a BUFx12 there moved every sink
+# 29 ps earlier, below the mean window. BUFx8_ASAP7_75t_L, swapped into run
+# 12's routed database and timed with its sign-off parasitics, read 332.1 ps
+# of insertion with a mean of 280.5 ps (fast corner 184.7 ps), inside both
+# the 335 ps aim and the 300 +- 25 ps window.
+export CLOCK_ROOT_BUFFER   = BUFx8_ASAP7_75t_L
 
 # Setup repair aims 15 ps past zero, and slew and capacitance repair 20%
 # inside the limits, to leave room for the change from estimated to
