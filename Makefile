@@ -248,6 +248,8 @@ PRE_ECO          = build/signoff/pre-eco
 ECO_PARASITICS   = $(PRE_ECO)/parasitics
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 2
+# Sign-off holds the slew at clock pins to 60 ps at the typical corner.
+ECO_CLOCK_SLEW   ?= 57
 
 .PHONY: signoff own-checks check-final eco-parasitics eco
 
@@ -274,7 +276,7 @@ eco-parasitics:
 # repair, the routed database passes through unchanged.
 eco: eco-parasitics
 	@for input in $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
-	    $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef; do \
+	    $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/TT.spef $(ECO_PARASITICS)/FF.spef; do \
 	  test -s $$input || { echo "eco: $$input is missing or empty"; exit 2; }; \
 	done
 	rm -rf $(ECO_RESULTS)
@@ -283,8 +285,10 @@ eco: eco-parasitics
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_DB=$(RESULTS)/6_final.odb \
-	  ECO_SPEF_SLOW=$(ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/FF.spef \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	  ECO_SPEF_SLOW=$(ECO_PARASITICS)/SS.spef ECO_SPEF_TYP=$(ECO_PARASITICS)/TT.spef \
+	  ECO_SPEF_FAST=$(ECO_PARASITICS)/FF.spef \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # The own checks read the parasitics that sign-off extracted.

@@ -3,10 +3,10 @@
 # ===========================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
+set clock_slew   $::env(ECO_CLOCK_SLEW)
 set summary      $::env(REPORTS_DIR)/eco_summary.txt
 set started      [clock seconds]
 
@@ -18,6 +18,25 @@ proc step {name} {
 # ---------------------------------------------------------------------------
 # Database, constraints and parasitics
 # ---------------------------------------------------------------------------
+
+# The flow's slow and fast corners, and the typical corner at which
+# sign-off judges the slew at clock pins. The typical views are the slow
+# corner's files with TT in place of SS; a name without SS (the SRAMs'
+# views, which have one corner) stays as it is.
+define_corners slow typ fast
+foreach corner {slow typ fast} {
+  if {$corner eq "typ"} {
+    set files [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)]
+  } else {
+    set files $::env([string toupper $corner]_LIB_FILES)
+  }
+  foreach file $files {
+    if {![file isfile $file]} {
+      utl::error FLW 947 "eco: Liberty file $file of the $corner corner not found"
+    }
+    read_liberty -corner $corner $file
+  }
+}
 
 read_db $::env(ECO_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -36,6 +55,7 @@ set_propagated_clock [all_clocks]
 # corner, because a single read_spef leaves the fast corner's hold a few ps
 # away from sign-off's.
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner typ  $::env(ECO_SPEF_TYP)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 step "parasitics read"
 
@@ -44,9 +64,13 @@ step "parasitics read"
 # ---------------------------------------------------------------------------
 
 # Setup is judged at the slow corner and hold at the fast one, as in
-# sign-off. Slew, capacitance and fanout count over both corners.
+# sign-off. Slew, capacitance and fanout count over every corner, and the
+# slew at clock pins at the typical corner against the ECO's aim.
 proc figures {} {
+  set clock_pins [clock_slew_misses $::clock_slew]
   return [dict create \
+    clock_slew_pins  [llength $clock_pins] \
+    clock_slew_worst [clock_slew_worst] \
     setup_slow  [worst_slack -corner slow -max] \
     setup_fast  [worst_slack -corner fast -max] \
     hold_slow   [worst_slack -corner slow -min] \
@@ -56,6 +80,37 @@ proc figures {} {
     slew        [violations -max_slew] \
     capacitance [violations -max_capacitance] \
     fanout      [violations -max_fanout]]
+}
+
+# Register and SRAM clock pins whose slew at the typical corner, rising or
+# falling, is over the aim (ps), with that slew
+proc clock_pin_slew {pin} {
+  set scene [sta::find_scene typ]
+  set vertex [lindex [$pin vertices] 0]
+  set slew 0.0
+  foreach edge {rise fall} {
+    set slew [expr {max($slew, [sta::Vertex_slew_scenes_string $vertex $edge [list $scene] max 0 3])}]
+  }
+  return $slew
+}
+
+proc clock_slew_misses {aim} {
+  set misses {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [clock_pin_slew $pin]
+    if {$slew > $aim} {
+      lappend misses [list [get_full_name $pin] $slew]
+    }
+  }
+  return $misses
+}
+
+proc clock_slew_worst {} {
+  set worst 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set worst [expr {max($worst, [clock_pin_slew $pin])}]
+  }
+  return $worst
 }
 
 # The timer's own fanout count crashes where no fanout limit is set, so
@@ -84,19 +139,22 @@ proc snapshot {} {
 }
 
 set before [figures]
-utl::info FLW 941 [format "eco: before, setup %.2f ps (slow), hold %.2f ps (fast), %d slew, %d capacitance, %d fanout violations" \
+utl::info FLW 941 [format "eco: before, setup %.2f ps (slow), hold %.2f ps (fast), %d slew, %d capacitance, %d fanout violations, %d clock pins over %s ps at typical (worst %.2f ps)" \
   [dict get $before setup_slow] [dict get $before hold_fast] [dict get $before slew] \
-  [dict get $before capacitance] [dict get $before fanout]]
+  [dict get $before capacitance] [dict get $before fanout] \
+  [dict get $before clock_slew_pins] $clock_slew [dict get $before clock_slew_worst]]
 
 set violating [expr {[dict get $before setup_slow] < $setup_margin
                      || [dict get $before hold_fast] < $hold_margin
-                     || [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
+                     || [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0
+                     || [dict get $before clock_slew_pins] > 0}]
 
 set added    {}
 set removed  {}
 set resized  {}
 set moved    {}
 set rerouted {}
+set centred  {}
 set after    $before
 
 if {$violating} {
@@ -108,6 +166,47 @@ if {$violating} {
   set original [snapshot]
   global_route -start_incremental
   step "incremental routing started"
+
+  # A clock net whose sinks see too much slew is one whose buffer sits at
+  # one end of a long spread of sinks, as at a branch point of the tree's
+  # H-structure. The buffer moves to the middle of its sinks' bounding box,
+  # which halves the longest wire behind it; the legalizer then finds it a
+  # site there. Timing repair below runs with that net's old parasitics,
+  # and the figures after repair come from a new extraction.
+  set block [ord::get_db_block]
+  foreach miss [clock_slew_misses $clock_slew] {
+    set iterm [sta::sta_to_db_pin [get_pins [lindex $miss 0]]]
+    set net [$iterm getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $centred [$driver getName]] >= 0} continue
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      utl::warn FLW 948 "eco: [lindex $miss 0] is over the clock slew aim behind $master, which is not moved"
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach sink [$net getITerms] {
+      if {[$sink isOutputSignal]} continue
+      set box [[$sink getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [[$driver getMaster] getWidth]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [[$driver getMaster] getHeight]) / 2}]
+    utl::info FLW 949 [format "eco: %s (%s) drives %s with %.1f ps at a clock pin; moved from %s to %s" \
+      [$driver getName] $master [$net getName] [lindex $miss 1] [$driver getLocation] [list $x $y]]
+    $driver setLocation $x $y
+    lappend centred [$driver getName]
+  }
+  if {[llength $centred]} {
+    step "clock buffers centred"
+  }
 
   # The repair of slew and capacitance runs only where sign-off's parasitics
   # show a violation, and before any parasitics source is set, because on
@@ -151,7 +250,7 @@ if {$violating} {
   # Only new and resized cells may move. The rest are locked for the
   # legalizer and released afterwards.
   set changed {}
-  foreach name [concat $added $resized] {
+  foreach name [concat $added $resized $centred] {
     dict set changed $name 1
   }
   set locked {}
@@ -290,11 +389,12 @@ if {$violating} {
   write_spef $::env(RESULTS_DIR)/eco.spef
   read_spef -corner slow $::env(RESULTS_DIR)/eco.spef
   read_spef -corner fast $::env(RESULTS_DIR)/eco.spef
+  read_spef -corner typ  $::env(RESULTS_DIR)/eco.spef
   set after [figures]
   step "extracted"
 } else {
-  utl::info FLW 945 [format "eco: nothing to change, setup %.2f ps against %s, hold %.2f ps against %s, no slew, capacitance or fanout violation" \
-    [dict get $before setup_slow] $setup_margin [dict get $before hold_fast] $hold_margin]
+  utl::info FLW 945 [format "eco: nothing to change, setup %.2f ps against %s, hold %.2f ps against %s, no slew, capacitance or fanout violation, no clock pin over %s ps" \
+    [dict get $before setup_slow] $setup_margin [dict get $before hold_fast] $hold_margin $clock_slew]
 }
 
 # ---------------------------------------------------------------------------
@@ -305,8 +405,8 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 set file [open $summary w]
 puts $file "ECO on [file normalize $::env(ECO_DB)]"
-puts $file "Parasitics before: [file normalize $::env(ECO_SPEF_SLOW)] (slow), [file normalize $::env(ECO_SPEF_FAST)] (fast)"
-puts $file [format "Margins: setup %s ps, hold %s ps" $setup_margin $hold_margin]
+puts $file "Parasitics before: [file normalize $::env(ECO_SPEF_SLOW)] (slow), [file normalize $::env(ECO_SPEF_TYP)] (typical), [file normalize $::env(ECO_SPEF_FAST)] (fast)"
+puts $file [format "Margins: setup %s ps, hold %s ps; clock pin slew aim %s ps at typical" $setup_margin $hold_margin $clock_slew]
 puts $file ""
 puts $file [format "%-26s %12s %12s" Figure Before After]
 foreach {key label} {
@@ -319,14 +419,17 @@ foreach {key label} {
   slew        "slew violations"
   capacitance "capacitance violations"
   fanout      "fanout violations"
+  clock_slew_pins  "clock pins over the aim"
+  clock_slew_worst "clock pin slew, typ (ps)"
 } {
-  set digits [expr {$key in {slew capacitance fanout} ? 0 : 2}]
+  set digits [expr {$key in {slew capacitance fanout clock_slew_pins} ? 0 : 2}]
   puts $file [format "%-26s %12.*f %12.*f" $label $digits [dict get $before $key] $digits [dict get $after $key]]
 }
 puts $file ""
 puts $file [format "%-26s %12d" "cells added" [llength $added]]
 puts $file [format "%-26s %12d" "cells removed" [llength $removed]]
 puts $file [format "%-26s %12d" "cells resized" [llength $resized]]
+puts $file [format "%-26s %12d" "clock buffers centred" [llength $centred]]
 puts $file [format "%-26s %12d" "nets rerouted" [llength [lsort -unique $rerouted]]]
 if {!$violating} {
   puts $file ""
@@ -342,6 +445,10 @@ if {!$violating} {
   }
   foreach name $removed {
     puts $file "removed $name"
+  }
+  foreach name $centred {
+    set inst [[ord::get_db_block] findInst $name]
+    puts $file "centred $name [[$inst getMaster] getName] at [$inst getLocation]"
   }
 }
 close $file
