@@ -155,6 +155,7 @@ set resized  {}
 set moved    {}
 set rerouted {}
 set centred  {}
+set route_mode "incremental"
 set after    $before
 
 if {$violating} {
@@ -169,14 +170,14 @@ if {$violating} {
   # keeps (run 12: 205 violations between clock nets and the rails, left
   # after 64 iterations). The rule is taken off the nets, and their wires
   # stay as drawn.
-  set relaxed 0
+  set relaxed {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend relaxed $net [$net getNonDefaultRule]
       $net setNonDefaultRule NULL
-      incr relaxed
     }
   }
-  utl::info FLW 950 "eco: non-default rule taken off $relaxed nets"
+  utl::info FLW 950 "eco: non-default rule taken off [expr {[llength $relaxed] / 2}] nets"
 
   set original [snapshot]
   global_route -start_incremental
@@ -351,20 +352,23 @@ if {$violating} {
 
     set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
       -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
-    if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-      lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-    }
 
-    # The router can stop with DRT-1231 on a pin of a net that the repair
-    # never touched. That net's wires are destroyed as well and the router
-    # runs again, at most three times.
-    for {set attempt 1} {1} {incr attempt} {
+    # The router keeps the routed wires and works on the changed nets and
+    # on whatever it finds in their way, for at most ECO_ROUTE_ITERATIONS
+    # iterations. It can stop with DRT-1231 on a pin of a net that the
+    # repair never touched. That net's wires are destroyed as well and the
+    # router runs again, once.
+    set violations -1
+    for {set attempt 1} {$attempt <= 2} {incr attempt} {
       utl::teeStringBegin
-      set failed [catch {detailed_route {*}$route_args} message]
+      set failed [catch {detailed_route {*}$route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)} message]
       set log [utl::teeStringEnd]
-      if {!$failed} break
+      if {!$failed} {
+        set violations [drt::detailed_route_num_drvs]
+        break
+      }
       set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-      if {$attempt == 3 || ![llength $pins]} {
+      if {![llength $pins]} {
         error $message
       }
       foreach {line pin} $pins {
@@ -380,9 +384,31 @@ if {$violating} {
         utl::warn FLW 944 "eco: $pin has no access point, [$net getName] is rerouted"
       }
     }
-    step "detailed routing done"
+    step "incremental detailed routing done"
 
-    set violations [drt::detailed_route_num_drvs]
+    # Otherwise every signal wire is destroyed and the design is routed
+    # again from the global routes, as in the flow's own detailed route.
+    if {$violations != 0} {
+      set reason [expr {$violations < 0 ? "DRT-1231 twice" : "$violations violations"}]
+      utl::warn FLW 951 "eco: the incremental route ended with $reason, so every signal wire is routed again"
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      foreach {net rule} $relaxed {
+        $net setNonDefaultRule $rule
+      }
+      set route_mode "full, after $reason in the incremental route"
+      set full_args $route_args
+      if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+        lappend full_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+      }
+      detailed_route {*}$full_args
+      set violations [drt::detailed_route_num_drvs]
+      step "full detailed routing done"
+    }
+
     if {$violations > 0} {
       utl::error FLW 946 "eco: $violations routing violations remain, listed in eco_route_drc.rpt"
     }
@@ -446,6 +472,7 @@ puts $file [format "%-26s %12d" "cells removed" [llength $removed]]
 puts $file [format "%-26s %12d" "cells resized" [llength $resized]]
 puts $file [format "%-26s %12d" "clock buffers centred" [llength $centred]]
 puts $file [format "%-26s %12d" "nets rerouted" [llength [lsort -unique $rerouted]]]
+puts $file [format "%-26s %s" "detailed route" $route_mode]
 if {!$violating} {
   puts $file ""
   puts $file "Nothing to change: the database is written unchanged."
