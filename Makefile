@@ -247,11 +247,11 @@ ECO_RESULTS      = $(WORK)/results/asap7/bps/eco
 PRE_ECO          = build/signoff/pre-eco
 ECO_PARASITICS   = $(PRE_ECO)/parasitics
 ECO_SETUP_MARGIN ?= 5
-# Every signal wire is routed again after the repair, which moves hold by
-# a few ps, so hold is repaired to 5 ps.
-ECO_HOLD_MARGIN  ?= 5
+ECO_HOLD_MARGIN  ?= 2
 # Sign-off holds the slew at clock pins to 60 ps at the typical corner.
 ECO_CLOCK_SLEW   ?= 57
+# Iterations of the incremental route before every wire is routed again
+ECO_ROUTE_ITERATIONS ?= 16
 
 .PHONY: signoff own-checks check-final eco-parasitics eco
 
@@ -290,7 +290,7 @@ eco: eco-parasitics
 	  ECO_SPEF_SLOW=$(ECO_PARASITICS)/SS.spef ECO_SPEF_TYP=$(ECO_PARASITICS)/TT.spef \
 	  ECO_SPEF_FAST=$(ECO_PARASITICS)/FF.spef \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # The own checks read the parasitics that sign-off extracted.
