@@ -7,17 +7,18 @@ SRS estimates, normalizes it to a block exponent, and returns the beam pair
 macro on ASAP7 at 1.125 GHz with five SRAMs, built from hand-written
 SystemVerilog with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-The block is **not signed off**. The latest whole run is run 12
-(`make signoff` on a clean checkout of commit 62362b9, sign-off of its
-routed database before the ECO). Its verdict is `SIGNOFF FAIL`: 25 checks
-pass, including the register comparison `rtl` that runs 06 to 09 missed,
-and three timing checks fail by small margins (hold -1.0 ps on one scan-in
-path, one data net over the slew limit, one clock leaf net at 62.4 ps
-slew at the typical corner), as does `record`, because `runs/signoff.csv`
-still holds run 09's figures. The ECO stage meant to repair the first two
-did not route clean in this run. Release 1.0 has not been made. The RTL was frozen
-at commit 319d6a6 and changed once after that, at 0d0ae87, for the
-register comparison (section 16 of the specification).
+The block is **not signed off**. The latest whole run is run 13 (flow from
+a clean clone of commit 463e76d, ECO stage at later commits that change
+only the ECO; record in `runs/`). Its flow meets the 335 ps clock
+insertion aim (330.2 ps at the slow corner, mean 278.8 ps). Its ECO
+repaired the hold, slew and clock-slew misses of run 12 and sign-off's
+timing, clock and electrical checks all pass on the ECO's database (setup
++17.2 ps, hold +4.2 ps, clock slew 32.4 ps), but routing, drc and lvs
+failed, because the ECO wrote its database after an extraction that drops
+the router's patch shapes. Commit 9859049 writes it before the
+extraction; that database was routed but not yet signed off. Release 1.0
+has not been made. The README's table below still gives run 12's figures
+except where run 13 is named.
 
 ![routed layout, cells coloured by unit](runs/layout_final.png)
 
@@ -46,8 +47,8 @@ from its routed database before the ECO, built from commit 62362b9.
 | RTL against final netlist | every register | 7 of 7 items pass (`rtl`) | run12 |
 | Cells | about 50,000 (LANES 3 to 6) | 64,448 synthesized at LANES = 3, 68,778 after routing (specification section 11) | run12 |
 | Outline | about 1.4:1 at 54% | die 208.01 x 149.80 um (31,160 um^2, 1.389:1), 54.2% at placement | run12 |
-| Clock insertion, skew (SRAMs counted) | at most 350 ps, 80 ps | 346.3 ps, 60.1 ps slow; 231.2 ps, 51.1 ps fast | run12 |
-| Mean insertion window | 300 +- 25 ps slow, 180 +- 25 ps fast | 294.2 ps slow, 189.6 ps fast | run12 |
+| Clock insertion, skew (SRAMs counted) | at most 350 ps, 80 ps | 330.2 ps, 62.7 ps slow; 225.6 ps, 53.2 ps fast | run13, second ECO database |
+| Mean insertion window | 300 +- 25 ps slow, 180 +- 25 ps fast | 278.8 ps slow, 183.3 ps fast | run13, second ECO database |
 | SLVT share | at most 32% | 8.77% of 68,778 cells | run12 |
 | Stage balance | within 133 ps | spread 85.7 ps (`doc/stage_slack.rst`) | run12 |
 | Search-register fanout | at most 24 | 24 at most, 0 over (`doc/clone_list.rst`) | run12 |
@@ -81,24 +82,20 @@ Closed:
   `make handoff-tables` writes the stage slack table and clone list.
 
 Open:
-- Sign-off of run 12 fails on hold (-1.0 ps, one scan-in path), data slew
-  (one 140-load net) and clock slew (62.4 ps at TT on one leaf net). The
-  first two are what the ECO stage found and repaired, but its incremental
-  detailed route walked the whole die at about 16 minutes an iteration,
-  stopped on DRT-1231 at a pin it never touched and restarted with more
-  violations, so both attempts were stopped. The clock slew miss is new
-  with the restructured tree and not yet repaired.
-- Clock insertion is 346.3 ps at the slow corner, inside the 350 ps limit
-  but above the 335 ps aimed at; the latest sink is an aligner register
-  behind its clock gate.
-- `runs/signoff.csv` still holds run 09's record, so sign-off's `record`
-  check fails until a passing run is recorded.
+- Sign-off: run 13's ECO databases pass every timing, clock and
+  electrical check but fail routing, drc and lvs (patch shapes lost by
+  writing the database after extraction, fixed in 9859049 and not yet
+  signed off). A `make signoff` from a clean checkout, the `--record` run
+  and the release run are still to be made.
 - Release 1.0 (`signoff run --release`, release notes, tag) waits for a
   passing run.
 
 Weak points, not misses:
-- IR drop rose from 0.70% (run 09) to 2.36% (run 12), inside the 3% limit;
-  the cause was not looked into.
+- IR drop rose from 0.70% (run 09) to 2.36% (run 12), inside the 3% limit.
+  Between the SRAM rows the M5 straps stop short of the outermost rail at
+  each SRAM halo, so four 43 um rail stretches are fed only from their
+  ends, and run 12's tree placed large clock buffers on two of them. The
+  grid was not changed.
 - Stage spread grew from 53.1 to 85.7 ps, inside the 133 ps limit.
 - The ECO stage's repair path has not yet routed clean; with nothing to
   repair it passes the database through unchanged.
@@ -111,8 +108,9 @@ Weak points, not misses:
 - Two mutants survive in run 12's draw: bit 3 of the accumulator's
   start word number stuck at 0 (`bps_accumulator.sv`, `s0_word_q`), and
   bit 0 of a constant in the search's pending-noise load
-  (`bps_search.sv`, `pending_noise`). Both lie in states that no port
-  input was found to reach, and no test yet kills them.
+  (`bps_search.sv`, `pending_noise`). The test plan, section 4, gives why
+  no port input can reach them; the second rests on a two-context limit
+  that was not proved on the whole block.
 
 ## Building and testing
 
