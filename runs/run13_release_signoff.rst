@@ -107,3 +107,36 @@ Clock insertion at the slow corner is 330.2 ps, inside the 335 ps aim.
 Sign-off of the second ECO database gave setup +17.2 ps, hold +4.2 ps,
 clock slew 32.4 ps, IR drop 2.35% and power 53.0 mW, with 25 checks
 passing and routing, drc and lvs failing as described above.
+
+Mutants that survive
+====================
+Two mutants of sign-off's draw survive every run. Each was simulated on a
+copy of the RTL with the change applied by hand, with every port (including
+``scan_out``) traced in every cycle of the twelve runs and ten more seeds.
+Neither trace differed from the unchanged RTL, although each changed
+register took its new value about a thousand times a run. The analysis is
+given below. The property checks named here were run with SymbiYosys (ABC
+PDR) on scratch copies and are not kept in the project.
+
+Accumulator start word, bit 3 stuck at 0 (``s0_word_q``). The mutant clears
+bit 3 only in cycles where the entry stage neither starts nor advances. A
+new vector always starts from word 0, so the word is right whenever the
+stage holds a valid entry. The word reaches the outside only as the SRAM
+address of the accumulator, and the context store passes that address to
+the SRAM only while ``acc_en`` is high. The property "``acc_en`` implies
+equal addresses" was proved on the accumulator, and failed, as it must,
+without the ``acc_en`` term. No input sequence can therefore reveal this
+mutant.
+
+Search pending-noise load, bit 0 of the selector constant
+(``pending_noise``). The mutant loads the done-noise value in place of the
+queued second context's noise at a search start. The two differ only if a
+third context closes while two are queued, and the block holds two
+contexts, each freed only when its search is released. The search side was
+proved with the two-context limit assumed (and failed without it), and the
+accumulator side, that the done-noise value changes only with a done pulse
+or across a reset, was proved as well. The two-context limit itself was
+not proved on the whole block: the check stopped undecided after 26
+minutes. In simulation, starts with two contexts queued occur 16 to 18
+times in each egress run, and the queued noise always equalled the
+done-noise value there.

@@ -108,7 +108,7 @@ Weak points, not misses:
 - Two mutants survive in run 12's draw: bit 3 of the accumulator's
   start word number stuck at 0 (`bps_accumulator.sv`, `s0_word_q`), and
   bit 0 of a constant in the search's pending-noise load
-  (`bps_search.sv`, `pending_noise`). The test plan, section 4, gives why
+  (`bps_search.sv`, `pending_noise`). The run 13 record gives why
   no port input can reach them; the second rests on a two-context limit
   that was not proved on the whole block.
 
