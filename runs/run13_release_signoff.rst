@@ -89,14 +89,45 @@ flow's 120,007, already in ``6_1_fill.odb`` as the ECO wrote it. The ECO
 wrote its database after extracting parasitics for its own figures, and
 the extractor reorders every wire into paths, which drops the patches.
 Commit 9859049 writes the database ahead of the extraction and returns to
-the incremental route. Its third ECO run routed and wrote its database,
-but no sign-off of it was run.
+the incremental route.
+
+ECO, third attempt
+==================
+
+At commit 9859049 the ECO made the same repairs as the first attempt (one
+hold buffer, one resized cell, the ingress leaf buffer centred, eight nets
+rerouted). The incremental route went from 59 violations to none in two
+iterations (12 minutes, 27.5 GB peak), and the database kept 120,007
+patches, as many as the flow's. Its ``eco_summary.txt``::
+
+    Figure                           Before        After
+    setup slack, slow (ps)             1.36        17.76
+    hold slack, fast (ps)              0.72         4.23
+    clock pins over the aim               8            0
+    clock pin slew, typ (ps)          61.32        32.41
 
 Sign-off
 ========
 
-No run 13 database passed sign-off. The own checks on the second ECO
-database, with sign-off's parasitics, all passed::
+``signoff run signoff/bps.toml --record`` on the third ECO database, in
+the clone moved to commit a72abe2 (documents only after 9859049), gave::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          7 of 7 items passed
+    SIGNOFF PASS bps: 28 passed; not applicable: frozen, antenna, rebuilt,
+                 levels, faults, record
+
+with setup +17.2 ps (func, SS), hold +4.2 ps (FF, both modes), clock slew
+32.4 ps, IR drop 2.35%, power 53.0 mW, 68,750 placed cells, 0 judged DRC
+violations and 0 router violations. ``runs/signoff.csv`` is recorded from
+this run. This is not yet a single ``make signoff`` from a clean checkout,
+since the flow and the ECO ran at different commits (run 14).
+
+The own checks on the second ECO database, with sign-off's parasitics, all
+passed::
 
     clock_tree: slow mean 278.8, insertion 330.2, skew 62.7
                 fast mean 183.3, insertion 225.6, skew 53.2  PASS
@@ -104,7 +135,7 @@ database, with sign-off's parasitics, all passed::
     register_fanout: PASS (24)    scan_shift, reset_xcheck, floorplan: PASS
 
 Clock insertion at the slow corner is 330.2 ps, inside the 335 ps aim.
-Sign-off of the second ECO database gave setup +17.2 ps, hold +4.2 ps,
+Sign-off of the second ECO database had given setup +17.2 ps, hold +4.2 ps,
 clock slew 32.4 ps, IR drop 2.35% and power 53.0 mW, with 25 checks
 passing and routing, drc and lvs failing as described above.
 

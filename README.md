@@ -7,18 +7,15 @@ SRS estimates, normalizes it to a block exponent, and returns the beam pair
 macro on ASAP7 at 1.125 GHz with five SRAMs, built from hand-written
 SystemVerilog with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-The block is **not signed off**. The latest whole run is run 13 (flow from
-a clean clone of commit 463e76d, ECO stage at later commits that change
-only the ECO; record in `runs/`). Its flow meets the 335 ps clock
-insertion aim (330.2 ps at the slow corner, mean 278.8 ps). Its ECO
-repaired the hold, slew and clock-slew misses of run 12 and sign-off's
-timing, clock and electrical checks all pass on the ECO's database (setup
-+17.2 ps, hold +4.2 ps, clock slew 32.4 ps), but routing, drc and lvs
-failed, because the ECO wrote its database after an extraction that drops
-the router's patch shapes. Commit 9859049 writes it before the
-extraction; that database was routed but not yet signed off. Release 1.0
-has not been made. The README's table below still gives run 12's figures
-except where run 13 is named.
+The database of run 13's third ECO attempt gives **SIGNOFF PASS** (setup
++17.2 ps, hold +4.2 ps, clock slew 32.4 ps, insertion 330.2 ps at the slow
+corner; record in `runs/`), and `runs/signoff.csv` is recorded from it.
+Run 13's flow and its ECO ran at different commits (the flow at 463e76d,
+the ECO at 9859049, the sign-off at a72abe2, each later commit changing only
+the ECO or documents), so a single `make signoff` from a clean checkout
+that passes is still to be shown, and release 1.0 has not been made. The
+README's table below still gives run 12's figures except where run 13 is
+named.
 
 ![routed layout, cells coloured by unit](runs/layout_final.png)
 
@@ -82,13 +79,11 @@ Closed:
   `make handoff-tables` writes the stage slack table and clone list.
 
 Open:
-- Sign-off: run 13's ECO databases pass every timing, clock and
-  electrical check but fail routing, drc and lvs (patch shapes lost by
-  writing the database after extraction, fixed in 9859049 and not yet
-  signed off). A `make signoff` from a clean checkout, the `--record` run
-  and the release run are still to be made.
-- Release 1.0 (`signoff run --release`, release notes, tag) waits for a
-  passing run.
+- Sign-off from one `make signoff` on a clean checkout (run 14, started
+  from commit a72abe2). Run 13's third ECO database passes sign-off, with
+  the flow and ECO run at different commits.
+- Release 1.0 (`signoff run --release`, release notes, tag) waits for that
+  run.
 
 Weak points, not misses:
 - IR drop rose from 0.70% (run 09) to 2.36% (run 12), inside the 3% limit.
@@ -97,8 +92,6 @@ Weak points, not misses:
   ends, and run 12's tree placed large clock buffers on two of them. The
   grid was not changed.
 - Stage spread grew from 53.1 to 85.7 ps, inside the 133 ps limit.
-- The ECO stage's repair path has not yet routed clean; with nothing to
-  repair it passes the database through unchanged.
 - The RTL assertion `credit_bound` of the egress can fire before the first
   reset in a simulation that starts from random state, since its disable
   term is the registered reset; the bench starts the RTL from reset.
