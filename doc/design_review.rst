@@ -87,8 +87,8 @@ covers it.
        exponent copies and three pair index copies per lane, and one noise
        copy per lane, listed as planned clones.
      - register fanout and clone list on the routed database: 187 registers
-       over in run 02, 2 over in run 06, none in runs 09 and 12 (24 loads at
-       most)
+       over in run 02, 2 over in run 06, none in runs 09, 12 and 14 (24 loads
+       at most)
    * - R8
      - One clock gate per enable group with its own trunk gives 84 ps of
        skew at 72 gates on this kit, over the 80 ps limit.
@@ -96,9 +96,9 @@ covers it.
      - Coarse gating (tens of gates), every gated net given to the tree
        builder, and the SRAM clock pins counted in the skew.
      - clock insertion and skew on the routed database, SRAM clock pins
-       counted: run 12 reads 346.3 ps insertion and 60.1 ps skew at the
-       slow corner, 231.2 ps and 51.1 ps at the fast corner (run 09: 349.1
-       and 71.1 ps slow)
+       counted: run 14 reads 329.5 ps insertion and 62.6 ps skew at the
+       slow corner, 225.8 ps and 53.5 ps at the fast corner (run 09: 349.1
+       and 71.1 ps slow, run 12: 346.3 and 60.1 ps slow)
    * - R9
      - With the south SRAMs in R0 and MY, their read data sits at the
        die's south edge, 34.5 um from the central band, adding 15 to
@@ -106,7 +106,7 @@ covers it.
      - medium
      - South row in R180 and MX, so every read-data field faces the
        central band.
-     - floorplan check, on every CI landing and on run 12's routed
+     - floorplan check, on every CI landing and on run 14's routed
        database
    * - R10
      - A stage with two 35-bit compares (about 400 ps) beside a multiplier
@@ -117,7 +117,7 @@ covers it.
        re-cut from the first placed timing until their depths match.
      - per-stage slack table: spread 315.5 ps in run 02, 202.0 ps in
        run 06, 53.1 ps in run 09 after the scalers moved into the align
-       stage, and 85.7 ps in run 12
+       stage, 85.7 ps in run 12 and 82.1 ps in run 14
    * - S1
      - A configuration read and a search both claim the last output-queue
        entry. The read did not count against the free entries until its
@@ -137,14 +137,16 @@ covers it.
      - medium
      - An agreed mean insertion of 300 ps with a 25 ps tolerance added to
        every port budget, checked at both limits at every corner.
-     - SDC port budgets, clock insertion and skew: mean 294.2 ps at the
-       slow corner in run 12 (window 300 +- 25 ps), 189.6 ps at the fast
-       corner (window 180 +- 25 ps)
+     - SDC port budgets, clock insertion and skew: mean 277.6 ps at the
+       slow corner in run 14 (window 300 +- 25 ps), 182.2 ps at the fast
+       corner (window 180 +- 25 ps), and sign-off's port skew check at
+       every corner
 
 2 Status
 ========
 
 The testbench runs, the egress assertions and the floorplan check run in CI
-on every landing. R7, R8, R9, R10 and S2 are measured on run 12's routed
+on every landing. R7, R8, R9, R10 and S2 are measured on run 14's routed
 database by the own checks that ``make signoff`` runs, and each meets its
-limit there. Run 12 as a whole is not signed off (its record).
+limit there. Run 14, a ``make signoff`` from a clean checkout, gives
+SIGNOFF PASS (its record).

@@ -13,7 +13,7 @@ edge, and the uplink scheduler sits across the die from the east edge. Both
 share the clock root with the block and exchange data with it unretimed.
 The ports and their behaviour are given in the Ozona-BPS port interface,
 and the design in the Ozona-BPS specification. The block's outline is
-208.066 x 149.800 um, with its origin at the south-west corner.
+208.012 x 149.800 um, with its origin at the south-west corner.
 
 1 Views
 =======
@@ -22,11 +22,10 @@ and the design in the Ozona-BPS specification. The block's outline is
 ``build/handoff`` and then checks them. By default they come from the ECO
 stage's database, and ``HANDOFF_RESULTS=folder`` takes the database and GDS
 of another run. The figures quoted in these notes come from the views of
-run 09. The views of run 12's routed database (before its ECO) were also
-written and passed every check, with the models within 2 ps of the block
-timed without driver and derates at both corners. Run 12 is not signed
-off, so no view of it is released. Every figure that sign-off measures is
-given in the table of targets and results in the README.
+run 14, the ``make signoff`` of release 1.0, whose database passes
+sign-off. These are the views of the release. Every figure that
+sign-off measures is given in the table of targets and results in the
+README.
 
 ==========  ==================  =============================================  ================
 View        File                Content                                        Corners, modes
@@ -67,9 +66,11 @@ Liberty           the figures of the paths in section 1.3 within 2 ps of the blo
                   own timing under the model's conditions
 ================  ==========================================================================
 
-The SDC read back at run 09's figures: worst setup slack 12.6 ps and worst
-hold slack 21.3 ps at the slow corner, 203.4 ps and 1.7 ps at the fast
-corner in the functional mode, as sign-off measured.
+Read back on run 14's database, the functional SDC gives a worst setup
+slack of 17.2 ps and a worst hold slack of 26.4 ps at the slow corner, and
+178.6 ps and 4.2 ps at the fast corner, the same as with the project's
+constraints. Sign-off measured the same figures, except 178.8 ps for the
+setup slack at the fast corner.
 
 1.2 Limits of the views
 -----------------------
@@ -79,8 +80,8 @@ The views have the limits below.
 ==========  ==========================================================================
 View        Limit
 ==========  ==========================================================================
-GDS         It is the flow's merged layout. From run 12 on the clock pin's M5
-            shape lies inside the outline; in run 09 it reached 0.25 um below.
+GDS         It is the merged layout of the ECO stage. Every shape lies inside
+            the outline, the clock pin's M5 shape included.
 LEF         The pins keep only their shapes inside the outline, and M1 to M7 are
             obstructed over the whole outline, except a clearance of two tracks
             (96 nm on M4 and M5, 128 nm on M7) around every pin shape. The top
@@ -95,7 +96,7 @@ SDC         The port budgets refer to the clock pin of one register, the one
             not to the timing model. In shift, OpenSTA passes no clock through a
             clock gate whose test enable is held at 1, so it reports the
             registers behind the gates as unconstrained (14,945 endpoints in
-            run 09). Sign-off times them.
+            run 14). Sign-off times them.
 Liberty     The models cover the functional mode only (``scan_en`` held at 0),
             so the scan ports have no shift timing. They carry no derates and no
             driving cell, and their setup and hold values are scalars, with no
@@ -126,24 +127,29 @@ is the model's figure less the signed block's.
 ======  ==================================  ========  ==============  ==============  ===========
 Corner  Figure                                 Model     Block, bare   Block, signed   Difference
 ======  ==================================  ========  ==============  ==============  ===========
-slow    ``srs_valid`` setup                     -5.6            -5.6           -23.6         18.0
-slow    ``srs_valid`` hold                      84.8            84.8           154.7        -69.9
-slow    ``clk`` to ``rsp_valid``, latest       548.2           549.4           631.0        -82.8
-slow    ``clk`` to ``rsp_valid``, earliest     534.9           410.7           437.7         97.2
-fast    ``srs_valid`` setup                    -53.5           -53.5           -54.0          0.5
-fast    ``srs_valid`` hold                      97.3            97.3           127.6        -30.3
-fast    ``clk`` to ``rsp_valid``, latest       337.7           338.7           375.9        -38.2
-fast    ``clk`` to ``rsp_valid``, earliest     330.1           252.4           257.7         72.4
+slow    ``srs_valid`` setup                     -3.5            -3.5            23.9        -27.4
+slow    ``srs_valid`` hold                     103.3           103.3           129.8        -26.5
+slow    ``clk`` to ``rsp_valid``, latest       600.8           602.0           638.3        -37.5
+slow    ``clk`` to ``rsp_valid``, earliest     600.4           484.3           464.9        135.5
+fast    ``srs_valid`` setup                    -54.7           -54.7           -38.6        -16.1
+fast    ``srs_valid`` hold                     108.8           108.8           124.3        -15.5
+fast    ``clk`` to ``rsp_valid``, latest       383.3           384.4           406.7        -23.4
+fast    ``clk`` to ``rsp_valid``, earliest     370.5           298.5           286.0         84.5
 ======  ==================================  ========  ==============  ==============  ===========
 
 The model equals the bare block within 1.2 ps, except for the earliest
-output delay. The differences from the signed block are the 5% derates and
-the ``BUFx2_ASAP7_75t_L`` drivers on ``clk`` and ``srs_valid``, which the
-top applies with its own constraints. The earliest output delay of the
-model is its latest one, 124 ps after the block's own at the slow corner
-and 78 ps at the fast corner. Hold at a receiver of the block's outputs
-must therefore be checked on the block's netlist and SPEF in flat timing,
-or with the earliest figures of this table.
+output delay. Against the signed block the model is optimistic in every
+figure. Its setup and hold times at ``srs_valid`` are 27.4 ps and 26.5 ps
+smaller at the slow corner and 16.1 ps and 15.5 ps smaller at the fast
+corner, and its latest output delay is 37.5 ps and 23.4 ps earlier. These
+differences are those of the 5% derates and of the ``BUFx2_ASAP7_75t_L``
+drivers on ``clk`` and ``srs_valid``, which the model leaves out and the
+top applies with its own constraints. The model's earliest output delay
+comes from the same arc as its latest, so it lies 116 ps after the bare
+block's earliest at the slow corner and 72 ps at the fast corner, and
+135.5 ps and 84.5 ps after the signed block's. Hold at a receiver of the
+block's outputs must therefore be checked on the block's netlist and SPEF
+in flat timing, or with the earliest figures of this table.
 
 2 Pins and port timing
 ======================
@@ -152,30 +158,29 @@ The signal pins sit on the west and east edges on M4, and the clock pin on
 the south edge on M5. Every pin lies inside the outline and reaches its
 edge. The ports are listed below with their budget outside the block in
 each mode and their span along the edge, from the lowest pin's south edge
-to the highest pin's north edge in run 09's LEF, which is the reference.
+to the highest pin's north edge in run 14's LEF, which is the reference.
 
 ================  ===  =====  =====  =====  ===================  ========  ========
 Port              Dir  Width  Edge   Layer  Span (um)            func      shift
 ================  ===  =====  =====  =====  ===================  ========  ========
 ``clk``           in   1      south  M5     x 104.016 - 104.040  clock     clock
-``rst_n``         in   1      west   M4     y 108.480 - 108.504  355 ps    2.0 ns
-``srs_valid``     in   1      west   M4     y 108.192 - 108.216  355 ps    2.0 ns
-``srs_ready``     out  1      west   M4     y 108.864 - 108.888  355 ps    2.0 ns
-``srs_data``      in   128    west   M4     y 108.672 - 145.560  355 ps    2.0 ns
-``srs_last``      in   1      west   M4     y 108.960 - 108.984  355 ps    2.0 ns
-``scan_en``       in   1      west   M4     y 145.440 - 145.464  355 ps    2.0 ns
+``rst_n``         in   1      west   M4     y 104.544 - 104.568  355 ps    2.0 ns
+``srs_valid``     in   1      west   M4     y 103.680 - 103.704  355 ps    2.0 ns
+``srs_ready``     out  1      west   M4     y 104.448 - 104.472  355 ps    2.0 ns
+``srs_data``      in   128    west   M4     y 104.928 - 143.544  355 ps    2.0 ns
+``srs_last``      in   1      west   M4     y 104.832 - 104.856  355 ps    2.0 ns
+``scan_en``       in   1      west   M4     y 143.136 - 143.160  355 ps    2.0 ns
 ``scan_in``       in   8      west   M4     y 148.320 - 149.016  355 ps    2.0 ns
-``scan_out``      out  8      west   M4     y 5.952 - 14.520     355 ps    2.0 ns
-``rsp_valid``     out  1      east   M4     y 108.480 - 108.504  445 ps    2.0 ns
-``rsp_ready``     in   1      east   M4     y 108.768 - 108.792  445 ps    2.0 ns
-``rsp_data``      out  64     east   M4     y 12.672 - 136.056   445 ps    2.0 ns
+``scan_out``      out  8      west   M4     y 7.776 - 17.112     355 ps    2.0 ns
+``rsp_valid``     out  1      east   M4     y 100.224 - 100.248  445 ps    2.0 ns
+``rsp_ready``     in   1      east   M4     y 100.320 - 100.344  445 ps    2.0 ns
+``rsp_data``      out  64     east   M4     y 13.728 - 137.016   445 ps    2.0 ns
 ``VDD``, ``VSS``  -    -      top    M7     section 3            -         -
 ================  ===  =====  =====  =====  ===================  ========  ========
 
 The clock pin lies wholly inside the outline at the middle of the south
 edge, x = 104.016 to 104.040 um, y = 0 to 0.5 um, on a vertical M5
-track (run 12). Run 09's database held the older shape from y = -0.25 to
-0.25 um, of which its abstract kept the part inside the outline.
+track.
 
 Every budget counts from the mean clock arrival at the registers (section
 4). The block's constraints add the 25 ps tolerance of the mean to each
@@ -207,10 +212,26 @@ crosses every M7 strap of its net with a V7 array. They must lie at most
 
 The static IR drop must stay at or below 3% of the supply on each rail
 inside the block, 21 mV at 0.70 V. Sign-off measures it from the M7 pins to
-the cells, with every strap fed along its whole length, and found 0.70%
-(4.9 mV) in run 09. The drop along an M7 strap between two M8 crossings
-and across the V7 arrays comes on top of that, and is derived below. The
-drop in the top's M8 and M9 grid, its bumps and the package adds to the
+the cells, with every strap fed along its whole length. Its figures for
+run 14 are given below with the worst point of each rail.
+
+=====  ========  =========  ================  ===========================
+Rail   Drop (%)  Drop (mV)  Worst point (um)  Cell
+=====  ========  =========  ================  ===========================
+VSS    2.35      16.5       129.600, 98.820   ``clkbuf_leaf_50_clk_regs``
+VDD    1.44      10.1       77.436, 51.030    ``clkbuf_leaf_6_clk``
+=====  ========  =========  ================  ===========================
+
+Between the north and south SRAM rows the M5 straps stop short of the
+outermost rail at each SRAM halo, so four 43 um rail stretches are fed
+only from their ends. Large clock buffers sit on two of them, and
+sign-off's worst point on each rail is one of these buffers, a
+``BUFx12_ASAP7_75t_SL`` clock leaf buffer. The grid was not changed, so
+these stretches keep the least margin to the limit.
+
+The drop along an M7 strap between two M8 crossings and across the V7
+arrays comes on top of sign-off's figures, and is derived below. The drop
+in the top's M8 and M9 grid, its bumps and the package adds to the
 block's, and belongs to the top's own budget.
 
 The heaviest M7 straps run over a fakeram7_64x256, whose 5 mW at 0.70 V
@@ -219,9 +240,10 @@ carries about 51 uA/um. An M7 strap of 0.544 um at 0.401 ohm per square
 has 0.737 ohm/um. Fed from M8 straps p apart, its drop midway between two
 crossings is j r p^2 / 8, which is 1.9 mV (0.27%) at p = 20 um and 7.5 mV
 (1.1%) at p = 40 um. At 20 um a crossing feeds about 1.0 mA, and a V7 array
-of 8 cuts at 8.2 ohm each adds 1.0 mV (0.15%). With both, the block's drop
-is about 1.1%, inside its 3%. These are estimates from the sign-off
-figures, not a measurement.
+of 8 cuts at 8.2 ohm each adds 1.0 mV (0.15%). Added to sign-off's 2.35%,
+the block's drop is then about 2.8% at worst, inside its 3% by about
+1.6 mV. With M8 straps 40 um apart it would reach about 3.7%, over the
+limit. These are estimates from the sign-off figures, not a measurement.
 
 4 Clock
 =======
@@ -234,15 +256,19 @@ sinks. The largest insertion delay is at most 350 ps and the skew at most
 The port budgets count from the mean clock arrival at the registers, so the
 clock trees of the SRS estimator and the uplink scheduler must match the
 block's mean within 25 ps at each corner. The agreed means are given below
-with run 09's measured figures, which are means over the register clock
-pins with extracted parasitics.
+with run 14's measured figures, taken with sign-off's extracted
+parasitics. The mean is over the register clock pins, and the insertion
+and skew include the five SRAM clock pins.
 
 ======  =============  ===============  ==========  ==========  ========
 Corner  Agreed mean    Window           Measured    Insertion   Skew
 ======  =============  ===============  ==========  ==========  ========
-slow    300 +- 25 ps   275 to 325 ps    288.0 ps    349.1 ps    71.1 ps
-fast    180 +- 25 ps   155 to 205 ps    181.5 ps    230.0 ps    57.1 ps
+slow    300 +- 25 ps   275 to 325 ps    277.6 ps    329.5 ps    62.6 ps
+fast    180 +- 25 ps   155 to 205 ps    182.2 ps    225.8 ps    53.5 ps
 ======  =============  ===============  ==========  ==========  ========
+
+At the slow corner the block's mean lies 2.6 ps inside the lower edge of
+its window.
 
 5 Routing over the block
 ========================
@@ -274,7 +300,7 @@ every port has a budget of 2.0 ns of the 10 ns period, and every clock gate
 inside is open while ``scan_en`` is high. The scan flip-flops have only an
 inverting output, so a chain's output is its input inverted once for each
 flip-flop on the chain. The chain lengths follow from the final netlist and
-are given below for run 09.
+are given below for run 14.
 
 =======  ======  ===============
 Chains   Length  Output

@@ -673,26 +673,27 @@ states they never hold (run 10). The outline is fixed with the RTL. The
 floorplan hook sizes the core from the synthesized area, so the change
 narrowed the core by 0.05 um, inside the die area and aspect limits.
 
-The table below gives run 09, which built the frozen RTL, and run 12, which
-built commit 62362b9 from a clean checkout to GDS.
+The table below gives run 09, which built the frozen RTL, run 12, which
+built commit 62362b9 from a clean checkout to GDS, and run 14, the signed-off
+``make signoff`` of the release.
 
-=====================================  ================================  ================================
-Item                                   Run 09                            Run 12
-=====================================  ================================  ================================
-LANES                                  3                                 3
-synthesized cells                      64,537, of which 9,979 registers  64,448, of which 9,979 registers
-cells after routing, fill left out     71,876                            68,778
-die                                    208.07 x 149.80 um, 31,168 um^2   208.01 x 149.80 um, 31,160 um^2
-core                                   204.01 x 145.53 um (1.40:1)       203.96 x 145.53 um (1.40:1)
-starting utilization                   54.0%, at global placement        54.2%, at global placement
-utilization after routing              57.2% (sign-off)                  56.5% (sign-off)
-macro area                             6,927 um^2                        6,927 um^2
-standard-cell area after routing       9,953 um^2                        9,728 um^2
-hold buffers                           6,091                             1,004
-=====================================  ================================  ================================
+=====================================  ================================  ================================  ================================
+Item                                   Run 09                            Run 12                            Run 14
+=====================================  ================================  ================================  ================================
+LANES                                  3                                 3                                 3
+synthesized cells                      64,537, of which 9,979 registers  64,448, of which 9,979 registers  64,443, of which 9,979 registers
+cells after routing, fill left out     71,876                            68,778                            68,750
+die                                    208.07 x 149.80 um, 31,168 um^2   208.01 x 149.80 um, 31,160 um^2   208.01 x 149.80 um, 31,160 um^2
+core                                   204.01 x 145.53 um (1.40:1)       203.96 x 145.53 um (1.40:1)       203.96 x 145.53 um (1.40:1)
+starting utilization                   54.0%, at global placement        54.2%, at global placement        54.2%, at global placement
+utilization after routing              57.2% (sign-off)                  56.5% (sign-off)                  56.5% (sign-off)
+macro area                             6,927 um^2                        6,927 um^2                        6,927 um^2
+standard-cell area after routing       9,953 um^2                        9,728 um^2                        9,725 um^2
+hold buffers                           6,091                             1,004                             991
+=====================================  ================================  ================================  ================================
 
 Utilization counts the macros with the standard cells, as in section 11.
 The growth from the starting utilization is the clock tree, the repair
-buffers and the hold buffers. Run 12 needs a sixth of run 09's hold
+buffers and the hold buffers. Runs 12 and 14 need a sixth of run 09's hold
 buffers, because the scan chains follow the tree's leaf nets and the SRAMs
 are clocked ahead of the registers that feed them (sections 8.1 and 10).

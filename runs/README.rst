@@ -26,6 +26,7 @@ run10  3       synthesis, rtl only  n/a         n/a        n/a         n/a      
 run11  3       detailed route, cut  12.1        n/a        n/a         0          n/a    n/a
 run12  3       GDS, sign-off        12.9        0          -1.0        0          0      9,728
 run13  3       ECO, sign-off pass   17.2        0          4.2         0          0      9,725
+run14  3       release, sign-off    17.2        0          4.2         0          0      9,725
 =====  ======  ===================  ==========  =========  ==========  =========  =====  =========
 
 For runs 01 and 02, hold is the flow's fast-corner figure before any hold
@@ -51,7 +52,9 @@ Run 12's figures are sign-off's on its routed database before the ECO,
 whose routed repair was stopped twice (its record).
 Run 13's figures are sign-off's on the database of its third ECO attempt,
 which gave SIGNOFF PASS; its flow and ECO ran at different commits.
+Run 14 is the whole ``make signoff`` of release 1.0 from a clean checkout,
+and its database equals run 13's third ECO database.
 
 ``signoff.csv`` is written by ``signoff run signoff/bps.toml --record``. Its
-rows come from run 13's third ECO database, and sign-off's ``record`` check
-compares later runs with it.
+rows come from run 14 (the same file as from run 13's third ECO database),
+and sign-off's ``record`` check compares later runs with it.

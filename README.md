@@ -7,56 +7,58 @@ SRS estimates, normalizes it to a block exponent, and returns the beam pair
 macro on ASAP7 at 1.125 GHz with five SRAMs, built from hand-written
 SystemVerilog with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-The database of run 13's third ECO attempt gives **SIGNOFF PASS** (setup
-+17.2 ps, hold +4.2 ps, clock slew 32.4 ps, insertion 330.2 ps at the slow
-corner; record in `runs/`), and `runs/signoff.csv` is recorded from it.
-Run 13's flow and its ECO ran at different commits (the flow at 463e76d,
-the ECO at 9859049, the sign-off at a72abe2, each later commit changing only
-the ECO or documents), so a single `make signoff` from a clean checkout
-that passes is still to be shown, and release 1.0 has not been made. The
-README's table below still gives run 12's figures except where run 13 is
-named.
+Release 1.0 (tag `v1.0`) is **signed off**. Run 14, a `make signoff` from a
+clean checkout of commit a72abe2, gives SIGNOFF PASS with
+`signoff/pending` empty and every own check passing, and
+`signoff run signoff/bps.toml --release` on its database gives SIGNOFF PASS
+at commit bd0e13a. The figures below come from run 14 (records in
+`runs/`, release notes in `doc/release_notes.rst`).
 
 ![routed layout, cells coloured by unit](runs/layout_final.png)
 
-The picture shows run 12's routed database, with the standard cells coloured
-by unit (grey for tree, repair and hold buffers) and the five SRAMs in dark
-grey.
+The picture shows run 14's routed database after the ECO stage, with the
+standard cells coloured by unit (grey for tree, repair and hold buffers and
+for cells that synthesis left without a unit name) and the five SRAMs in
+dark grey.
 
 ## Targets and results
 
-The table lists each target of the specification against the latest
-measured figure and the run that produced it. Run names refer to the
-records in `runs/`. Sign-off figures use the parasitics that sign-off
-extracts, and the own checks read the same files. Figures of run 12 come
-from its routed database before the ECO, built from commit 62362b9.
+The table lists each target of the specification against the measured
+figure and the run that produced it. Sign-off figures use the parasitics
+that sign-off extracts, and the own checks read the same files.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | 888 ps, no negative slack | worst +12.9 ps (func, SS) | run12 |
-| Hold, every mode and corner | no negative slack | **-1.0 ps** (FF, scan_in[0] to the first flop of chain 0, 1 of 21,015 endpoints, miss) | run12 |
-| Slew and capacitance | Liberty limits | **39 to 46 pins over 320 ps** on one 140-load net (miss) | run12 |
-| Clock slew | at most 60 ps | **62.4 ps** at TT on 7 pins of one ingress leaf net (miss) | run12 |
-| Sustained rate | at most 528 cycles a vector | 528 (`bench_vector_cycles`) | run12, bench `test=workload` |
+| Core clock, setup, every mode and corner | 888 ps, no negative slack | worst +17.2 ps (func, SS) | run14 |
+| Hold, every mode and corner | no negative slack | worst +4.2 ps (FF, func and shift) | run14 |
+| Slew and capacitance | Liberty limits | 0 pins over; worst slew 292.1 ps of 320 ps, worst load 13.7 fF of 23.0 fF | run14 |
+| Clock slew | at most 60 ps | 32.4 ps at TT | run14 |
+| Sustained rate | at most 528 cycles a vector | 528 (`bench_vector_cycles`) | run14, bench `test=workload` |
 | Search latency, address to best-pair register | at most 11 cycles | 8 cycles (RTL assertion `search_latency`, every run) | bench |
 | Port-visible latency | 737 cycles (specification) | 737 | bench `test=latency` |
-| Bit-exact selections | every word | 12 of 12 runs pass on RTL, synthesized and final netlists | run12 |
-| RTL against final netlist | every register | 7 of 7 items pass (`rtl`) | run12 |
-| Cells | about 50,000 (LANES 3 to 6) | 64,448 synthesized at LANES = 3, 68,778 after routing (specification section 11) | run12 |
-| Outline | about 1.4:1 at 54% | die 208.01 x 149.80 um (31,160 um^2, 1.389:1), 54.2% at placement | run12 |
-| Clock insertion, skew (SRAMs counted) | at most 350 ps, 80 ps | 330.2 ps, 62.7 ps slow; 225.6 ps, 53.2 ps fast | run13, second ECO database |
-| Mean insertion window | 300 +- 25 ps slow, 180 +- 25 ps fast | 278.8 ps slow, 183.3 ps fast | run13, second ECO database |
-| SLVT share | at most 32% | 8.77% of 68,778 cells | run12 |
-| Stage balance | within 133 ps | spread 85.7 ps (`doc/stage_slack.rst`) | run12 |
-| Search-register fanout | at most 24 | 24 at most, 0 over (`doc/clone_list.rst`) | run12 |
-| Static IR drop | at most 3% per rail | 2.36% | run12 |
-| DRC, LVS | clean | 0 judged DRC violations, LVS pass | run12 |
-| Antennas | clean | not judged: the kit has no antenna rules | run12 |
-| Power | reported | 53.0 mW in the workload | run12 |
+| Bit-exact selections | every word | 12 of 12 runs pass on RTL, synthesized and final netlists | run14 |
+| RTL against final netlist | every register | 7 of 7 items pass (`rtl`) | run14 |
+| Cells | about 50,000 (LANES 3 to 6) | 64,443 synthesized at LANES = 3, 68,750 after routing (specification section 11) | run14 |
+| Outline | about 1.4:1 at 54% | die 208.01 x 149.80 um (31,160 um^2, 1.389:1), 56.5% after routing | run14 |
+| Clock insertion, skew (SRAMs counted) | at most 350 ps, 80 ps | 329.5 ps, 62.6 ps slow; 225.8 ps, 53.5 ps fast | run14 |
+| Mean insertion window | 300 +- 25 ps slow, 180 +- 25 ps fast | 277.6 ps slow, 182.2 ps fast | run14 |
+| SLVT share | at most 32% | 8.74% of 68,750 cells | run14 |
+| Stage balance | within 133 ps | spread 82.1 ps (`doc/stage_slack.rst`) | run14 |
+| Search-register fanout | at most 24 | 24 at most, 0 over (`doc/clone_list.rst`) | run14 |
+| Static IR drop | at most 3% per rail | 2.35% (VSS), 1.44% (VDD) | run14 |
+| DRC, LVS | clean | 0 judged DRC violations, LVS pass | run14 |
+| Antennas | clean | not judged: the kit has no antenna rules | run14 |
+| Power | reported | 53.0 mW in the workload | run14 |
 
 ## Status
 
 Closed:
+- Sign-off: run 14 (`make signoff` from a clean checkout) gives SIGNOFF
+  PASS, `signoff/pending` is empty, every own check passes, and the
+  `--release` run passes. `runs/signoff.csv` is recorded from run 14.
+- Release 1.0: views from `make handoff` on run 14's database, the stage
+  slack table and clone list regenerated from it, release notes, tag
+  `v1.0`.
 - Specification, port interface, integration notes and the plan review
   table in `doc/`, with the cell count and area budget re-derived from
   synthesis (specification section 11) and the copies that synthesis keeps
@@ -68,37 +70,37 @@ Closed:
   coverage 100% of lines and branches with one written exclusion, and
   mutants, both in CI.
 - The register comparison: flops that always held a constant are out of
-  the RTL (run 10), and `rtl` passes on the final netlist (run 12).
+  the RTL (run 10), and `rtl` passes on the final netlist.
+- Clock insertion 329.5 ps against the 335 ps aim, through a larger root
+  buffer (run 13), with skew and both means inside their limits.
+- Hold buffers from 6,091 (run 09) to 991 (run 14), by chain order per leaf
+  net and SRAM clocks fed earlier, with the hold classes in the flow log.
 - Clock pin wholly inside the outline, with the floorplan check failing on
   any pin shape outside the die (it failed on run 09's database).
-- Hold buffers from 6,091 to 1,004, by chain order per leaf net and SRAM
-  clocks fed earlier, with the hold classes in the flow log (run 12).
-- `make handoff` writes and checks every view: abstract with pins inside
-  the outline, netlist with and without physical cells, SPEF per corner,
-  Liberty per corner without the driving cell, standalone SDC per mode;
-  `make handoff-tables` writes the stage slack table and clone list.
+- The ECO stage (`make eco`, part of `make signoff`) repairs with
+  sign-off's parasitics at the slow, typical and fast corners and routes
+  incrementally; in run 14 it added one hold buffer, resized one cell and
+  moved one clock leaf buffer.
 
-Open:
-- Sign-off from one `make signoff` on a clean checkout (run 14, started
-  from commit a72abe2). Run 13's third ECO database passes sign-off, with
-  the flow and ECO run at different commits.
-- Release 1.0 (`signoff run --release`, release notes, tag) waits for that
-  run.
+Open: nothing of the specification's targets.
 
 Weak points, not misses:
-- IR drop rose from 0.70% (run 09) to 2.36% (run 12), inside the 3% limit.
-  Between the SRAM rows the M5 straps stop short of the outermost rail at
-  each SRAM halo, so four 43 um rail stretches are fed only from their
-  ends, and run 12's tree placed large clock buffers on two of them. The
-  grid was not changed.
-- Stage spread grew from 53.1 to 85.7 ps, inside the 133 ps limit.
+- IR drop is 2.35% against the 3% limit. Between the SRAM rows the M5
+  straps stop short of the outermost rail at each SRAM halo, so four 43 um
+  rail stretches are fed only from their ends, and the worst point of each
+  rail is a clock leaf buffer on one of them. The grid was not changed.
+- The slow-corner mean clock insertion (277.6 ps) lies 2.6 ps inside the
+  lower edge of its window.
+- Sign-off's DRC deck judges a sample of the die's windows in each run
+  (63 of 315). The default draw and the draws of seeds 2 and 3 all pass
+  on the release database; their overlap was not counted.
 - The RTL assertion `credit_bound` of the egress can fire before the first
   reset in a simulation that starts from random state, since its disable
   term is the registered reset; the bench starts the RTL from reset.
 - The timing models keep only the latest clock-to-output delay, so an
   output hold check at the top from them is optimistic (integration notes,
-  section 1).
-- Two mutants survive in run 12's draw: bit 3 of the accumulator's
+  section 1.3).
+- Two mutants survive in sign-off's draw: bit 3 of the accumulator's
   start word number stuck at 0 (`bps_accumulator.sv`, `s0_word_q`), and
   bit 0 of a constant in the search's pending-noise load
   (`bps_search.sv`, `pending_noise`). The run 13 record gives why
