@@ -58,9 +58,9 @@ own checks of that run                      scan shift, four-state reset, SLVT s
 on run 14's database at bd0e13a             compared too), 5 not applicable
 ``make handoff`` on run 14's database       every view written, and each view's check passes
 ``make handoff-tables RUN=run14``           per-stage slack table and clone list
-``make ci`` on a clean clone                model self-checks, sign-off's lock, design, bench,
-                                            coverage and mutant groups, flow to global
-                                            placement, floorplan check, early sign-off
+``make ci`` on a clean clone of the tagged  passes: 15 of 15 model self-checks, sign-off's lock,
+commit, with an empty home folder           design, bench, coverage and mutant groups, flow to
+                                            global placement, floorplan check, early sign-off
 ==========================================  =====================================================
 
 The main figures of run 14 are given below. Each is sign-off's, with its
