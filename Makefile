@@ -5,7 +5,8 @@
 FLOW_HOME  ?= /opt/orfs/flow
 WORK       ?= build/bps
 RESULTS     = $(WORK)/results/asap7/bps/base
-NUM_CORES  ?= 4
+# Release 1.0's database repeats exactly only at this thread count
+NUM_CORES  ?= 8
 
 # The platform assigns DONT_USE_CELLS outright, so the full list goes here.
 DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*

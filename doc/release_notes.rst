@@ -8,11 +8,12 @@ Ozona-BPS release 1.0 notes
 
 Release 1.0 of Ozona-BPS is the flat ASAP7 hard macro of the beam-pair
 selector at 1.125 GHz, with LANES = 3, five SRAMs, its clock tree and its
-power grid up to M7. It is tagged ``v1.0`` in the project's repository. The
-views are written by ``make handoff`` from the database of run 14, a
-``make signoff`` from a clean checkout of commit a72abe2, which gave
-SIGNOFF PASS. The tagged commit differs from a72abe2 only in documents
-and run records.
+power grid up to M7. The release is commit bef6e41 of the project's
+repository. The views are written by ``make handoff`` from the database of
+run 14, a ``make signoff`` from a clean checkout of commit a72abe2, which
+gave SIGNOFF PASS. Commit bef6e41 differs from a72abe2 only in documents
+and run records. The final database is identified by the MD5 sums of its
+DEF and netlist, given in section 4.
 
 1 Contents
 ==========
@@ -123,3 +124,19 @@ None of them fails a target.
   first reset in a simulation that starts from a random state, because its
   disable term is the registered reset. The testbench starts the RTL from
   reset.
+
+4 Release database
+==================
+
+The final database of release 1.0 is run 14's ECO database. Its final DEF
+and netlist have the MD5 sums below, and a rebuild is compared by them.
+``make signoff`` rebuilds it from a clean checkout of commit bef6e41 with
+eight threads, its default. The flow repeats exactly only at a fixed thread
+count, and eight is the count of every run that gave these sums.
+
+==================  ================================
+File                MD5
+==================  ================================
+``6_final.def``     0e73570793f3005bcbcd55818a237ba6
+``6_final.v``       95fd65b89133bf2c78623add05682406
+==================  ================================

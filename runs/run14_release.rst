@@ -37,6 +37,20 @@ slack at the slow corner from +1.36 to +17.76 ps, hold slack at the fast
 corner from +0.72 to +4.23 ps, and the typical clock-pin slew from 61.32
 to 32.41 ps.
 
+Release database
+================
+
+Run 14's ECO database is release 1.0's. Its final DEF and netlist have
+these MD5 sums, equal to those of run 13's third ECO database::
+
+    0e73570793f3005bcbcd55818a237ba6  6_final.def
+    95fd65b89133bf2c78623add05682406  6_final.v
+
+A rebuild with ``make signoff`` compares its database by these sums. The
+Makefile's default thread count is eight, the count at which run 13 and
+run 14 gave the same sums; at another count the detailed router takes
+other paths and the database differs.
+
 Sign-off
 ========
 

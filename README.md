@@ -7,7 +7,7 @@ SRS estimates, normalizes it to a block exponent, and returns the beam pair
 macro on ASAP7 at 1.125 GHz with five SRAMs, built from hand-written
 SystemVerilog with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-Release 1.0 (tag `v1.0`) is **signed off**. Run 14, a `make signoff` from a
+Release 1.0 (commit bef6e41) is **signed off**. Run 14, a `make signoff` from a
 clean checkout of commit a72abe2, gives SIGNOFF PASS with
 `signoff/pending` empty and every own check passing, and
 `signoff run signoff/bps.toml --release` on its database gives SIGNOFF PASS
@@ -16,10 +16,13 @@ at commit bd0e13a. The figures below come from run 14 (records in
 
 ![routed layout, cells coloured by unit](runs/layout_final.png)
 
-The picture shows run 14's routed database after the ECO stage, with the
-standard cells coloured by unit (grey for tree, repair and hold buffers and
-for cells that synthesis left without a unit name) and the five SRAMs in
-dark grey.
+The picture shows run 14's routed database after the ECO stage. Each
+standard cell takes the colour of its unit: a cell that synthesis left
+without a unit name takes the unit of the registers that it drives, so the
+accumulator's complex multiplier (south-west) and the lanes' multiplier
+trees (south-east) show in their units' colours. Clock-tree buffers and
+repair and hold buffers have colours of their own (2,078 and 6,605 cells),
+and the legend gives every colour.
 
 ## Targets and results
 
@@ -57,8 +60,10 @@ Closed:
   PASS, `signoff/pending` is empty, every own check passes, and the
   `--release` run passes. `runs/signoff.csv` is recorded from run 14.
 - Release 1.0: views from `make handoff` on run 14's database, the stage
-  slack table and clone list regenerated from it, release notes, tag
-  `v1.0`.
+  slack table and clone list regenerated from it, release notes. The
+  release is commit bef6e41; the MD5 sums of its final DEF and netlist are
+  in `runs/run14_release.rst`, and a plain `make signoff` (eight threads,
+  the count at which the flow repeats exactly) rebuilds it.
 - Specification, port interface, integration notes and the plan review
   table in `doc/`, with the cell count and area budget re-derived from
   synthesis (specification section 11) and the copies that synthesis keeps
