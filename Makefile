@@ -77,6 +77,7 @@ early:
 ci:
 	python3 model/test_model.py
 	$(MAKE) signoff-ci
+	$(MAKE) eco-ci
 	$(MAKE) ci-flow NUM_CORES=8
 	$(MAKE) early
 
@@ -127,8 +128,12 @@ mutants:
 coverage:
 	signoff run signoff/bps.toml --only coverage -j $(VERIF_JOBS) --out build/verif/coverage
 
+RESET_RTL  ?= rtl
+RESET_CASE ?= tests/cases/egress
+RESET_OUT  ?= build/reset_xcheck
+
 reset-xcheck:
-	scripts/reset_xcheck.sh --out build/reset_xcheck
+	scripts/reset_xcheck.sh --rtl $(RESET_RTL) --case $(RESET_CASE) --out $(RESET_OUT)
 
 lanes-check:
 	scripts/lanes_check.sh --out build/lanes_check
@@ -256,14 +261,17 @@ ECO_ROUTE_ITERATIONS ?= 16
 
 .PHONY: signoff own-checks check-final eco-parasitics eco
 
+# OWN_DB names the database of the own checks, release 1.0's by default.
+OWN_DB ?= $(ECO_RESULTS)/6_final.odb
+
 check-final:
 	openroad -exit -no_init -threads $(NUM_CORES) -python scripts/check_floorplan.py \
-	  $(ECO_RESULTS)/6_final.odb flow/config.mk
+	  $(OWN_DB) flow/config.mk
 
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check DB=$(ECO_RESULTS)/6_final.odb || failed="$$failed $$check"; \
+	  $(MAKE) $$check DB=$(OWN_DB) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
@@ -301,7 +309,17 @@ SIGNOFF_SPEF = build/signoff/bps/parasitics
 # --release. Sign-off takes each of them only in a run of its own.
 SIGNOFF_ARGS ?=
 
-signoff: finish
+.PHONY: signoff-1.0 signoff-1.1
+
+# Both releases: release 1.0 from the RTL, then release 1.1 from release
+# 1.0's database and sign-off parasitics.
+signoff:
+	@status=0; \
+	$(MAKE) signoff-1.0 || status=1; \
+	$(MAKE) signoff-1.1 || status=1; \
+	exit $$status
+
+signoff-1.0: finish
 	@status=0; \
 	$(MAKE) eco || status=1; \
 	signoff run signoff/bps.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/bps || status=1; \
@@ -318,3 +336,86 @@ signoff: finish
 scan-shift:
 	$(CHECK_DB)
 	scripts/scan_shift.sh --db $(DB) --out $(CHECKS)/scan_shift
+
+# ---------------------------------------------------------------------------
+# Release 1.1: saturation flag, as a functional ECO
+# ---------------------------------------------------------------------------
+
+# Release 1.0's RTL, scripts and database stay as they are. The change is a
+# patch applied to a copy of the sources, and a script that edits release
+# 1.0's signed-off database into the variant flag.
+ECO_SOURCE    = build/eco/source
+ECO_PATCHES   = eco/rtl.patch eco/verification.patch
+FLAG_WORK     = build/eco/synth
+FLAG_SYNTH    = $(FLAG_WORK)/results/asap7/bps/base/1_2_yosys.v
+FLAG_RESULTS  = $(WORK)/results/asap7/bps/flag
+FLAG_SIGNOFF  = build/signoff/bps_eco
+FLAG_SPEF     = $(FLAG_SIGNOFF)/parasitics
+
+.PHONY: eco-source eco-synth flag-eco flag-signoff flag-checks eco-ci
+
+# The ECO starts from release 1.0's signed-off database and the parasitics
+# that release 1.0's sign-off extracted from it.
+FLAG_START      ?= $(ECO_RESULTS)
+FLAG_START_SPEF ?= $(SIGNOFF_SPEF)
+
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb tests $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+
+# The patched RTL synthesized with the frozen flow's settings. It is the
+# reference of the equivalence check, and no cone of it enters the layout.
+eco-synth: eco-source
+	mkdir -p $(FLAG_WORK)
+	cat $(SDC_FILES) > $(FLAG_WORK)/bps_flow.sdc
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLAG_WORK) \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	  VERILOG_FILES='$(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))' synth
+
+# Nets of the release that the change joins are found by simulation of the
+# release netlist, then the script edits, repairs and routes.
+flag-eco:
+	@for input in $(FLAG_START)/6_final.odb $(FLAG_START)/6_final.v $(FLAG_START)/6_final.sdc \
+	    $(FLAG_START_SPEF)/SS.spef $(FLAG_START_SPEF)/FF.spef; do \
+	  test -s $$input || { echo "flag-eco: $$input is missing or empty"; exit 2; }; \
+	done
+	rm -rf $(FLAG_RESULTS)
+	mkdir -p $(FLAG_RESULTS)
+	python3 eco/find_nets.py --netlist $(FLAG_START)/6_final.v \
+	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(FLAG_RESULTS)/release_nets.tcl
+	cp $(FLAG_START)/6_final.sdc $(FLAG_RESULTS)/6_1_fill.sdc
+	cp $(FLAG_START)/6_final.sdc $(FLAG_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=flag run RUN_SCRIPT=eco/flag.tcl RUN_LOG_NAME_STEM=6_0_flag \
+	  FLAG_START_DB=$(abspath $(FLAG_START)/6_final.odb) FLAG_NETS=$(abspath $(FLAG_RESULTS)/release_nets.tcl) \
+	  FLAG_SPEF_SLOW=$(abspath $(FLAG_START_SPEF)/SS.spef) FLAG_SPEF_FAST=$(abspath $(FLAG_START_SPEF)/FF.spef) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+	$(ORFS) FLOW_VARIANT=flag do-6_report do-gds
+
+signoff-1.1:
+	@status=0; \
+	$(MAKE) eco-synth || status=1; \
+	$(MAKE) flag-eco || status=1; \
+	$(MAKE) flag-signoff || status=1; \
+	$(MAKE) flag-checks || status=1; \
+	exit $$status
+
+flag-signoff:
+	signoff run signoff/bps_flag.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(FLAG_SIGNOFF)
+
+# The own checks on release 1.1's database, with its sign-off parasitics;
+# the four-state reset check runs on the patched RTL.
+flag-checks:
+	$(MAKE) own-checks OWN_DB=$(FLAG_RESULTS)/6_final.odb CHECKS=build/checks-flag \
+	  SPEF=$(FLAG_SPEF)/SS.spef SPEF_SLOW=$(FLAG_SPEF)/SS.spef SPEF_FAST=$(FLAG_SPEF)/FF.spef \
+	  RESET_RTL=$(ECO_SOURCE)/rtl RESET_CASE=$(ECO_SOURCE)/tests/cases/egress \
+	  RESET_OUT=build/reset_xcheck-flag
+
+# Release 1.1's bench, mutants and coverage on the patched copy
+eco-ci: eco-source
+	signoff run signoff/bps_flag.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out build/signoff-ci-flag

@@ -142,7 +142,73 @@ covers it.
        corner (window 180 +- 25 ps), and sign-off's port skew check at
        every corner
 
-2 Status
+2 Release 1.1 change
+====================
+
+The release 1.1 change (specification, section 17) was reviewed once by
+reading the change against the released specification, interface and RTL,
+in ordinary operation, at limits and mode changes, and against the
+budgets. E1 to E4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Copying the new registers' fan-in cones from the patched synthesis
+       pulls in both 34-bit saturating adders and their 256-bit selectors,
+       several hundred cells beside the full centre channel against about
+       ten, and puts a second load on every read-data and product bit.
+     - high
+     - The ECO finds the adders' existing in-range (clamp-select) nets from
+       the named registers and joins only the new registers and gates to
+       them. The patched synthesis is the equivalence reference only.
+     - ECO log of cells added by kind (run 15 record), sign-off ``frozen``,
+       ``equiv`` and ``rtl`` on the ECO database, goal ``cells_added``
+   * - E2
+     - Bit 34 of the egress entries is not constant: a read response
+       carries data bit 2 there, so a read of ``SHIFT`` = 4 gives 1.
+       Re-copying its logic replaces live gates, the dead-gate sweep then
+       removes start cells, and a repair that resizes start cells fails
+       the frozen placement.
+     - medium
+     - The egress keeps its registers and gates. Each entry's bit 34 input
+       gains one AO21 that takes the flag on a selection write and passes
+       the existing read-response input otherwise. Repair adds buffers or
+       sizes new cells only, and the script stops if a start cell changed.
+     - test=egress segments 1 and 2 (a read of ``SHIFT`` = 4 queued beside
+       a clean and a saturated selection); sign-off ``frozen`` (placement,
+       clock tree), goals ``cells_moved`` and ``cells_removed``
+   * - E3
+     - On the accumulator's datapath clock, a single-vector user at s = 0
+       whose only saturation is power 31, with nothing queued behind it,
+       gets no clock edge while that entry is in the add stage, so the flag
+       reads 0. A reset on a gated clock likewise has no edge.
+     - medium
+     - The flags run on the word register's gated clock, enabled by the add
+       stage's valid, and have no reset: the first entry of a user's first
+       vector loads the flag.
+     - test=latency segment 1 (power 31 only, lone single-vector user),
+       bit-exact on the RTL and, through sign-off's gate simulation, on the
+       patched synthesis and the ECO netlist
+   * - E4
+     - A queue-slot flag copied from the tag's and noise term's select
+       inherits run 13's unkillable mutant: with two contexts, slot 1
+       always equals the value just handed over.
+     - medium
+     - The flag has no slot 1 and slot 0 always loads from the
+       accumulator. The invariant is the assertion
+       ``pending_slot_presented``; ``power_imag_in_range`` covers the
+       imaginary adder's flag on power entries, which is not masked.
+     - both assertions in every bench run; mutants of the patched copy in
+       CI
+
+3 Status
 ========
 
 The testbench runs, the egress assertions and the floorplan check run in CI

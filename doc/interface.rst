@@ -163,7 +163,9 @@ Bits        Field       Meaning
 24:20       i           first beam of the best pair
 29:25       j           second beam, i < j
 33:30       exponent    block exponent e, 0 to 15
-63:34       zero
+34          saturated   1 if any of the user's sums saturated (release
+                        1.1, section 5.1); zero in release 1.0
+63:35       zero
 ==========  ==========  ================================================
 
 4.2 Selection, second word
@@ -232,6 +234,21 @@ shift. It is then added to its 32-bit sum, and the result saturates to
 -2^31 and 2^31 - 1. The first vector of a user adds to zero, so each sum
 starts at zero for every user, whatever the block held before. Each part is
 updated once a vector, in vector order, so saturation is exact and repeats.
+
+From release 1.1, bit 34 of the user's first selection word reports
+saturation. It is 1 when at least one of the user's 1,024 sums (32 powers,
+and the real and imaginary parts of 496 correlations) was saturated by at
+least one addition of at least one of the user's vectors, the first vector
+included, and 0 otherwise. An addition saturates when its exact result lies
+outside -2^31 to 2^31 - 1. At s = 0 a first vector with I = Q = -32768 on
+a beam therefore saturates that power, since its product is 2^31. The bit
+is sticky for the user: a sum that saturates and later returns into range
+still sets it. Each user starts clean, whatever the user before it in the
+same context held. A host that reads the bit set can raise ``SHIFT`` for
+that user's next SRS period. A reset drops every user in flight with its
+flag, and a malformed packet changes no flag, as it changes no sum. Read
+responses, the second selection word, the credits, the latencies and the
+rate are those of release 1.0, and ``ID`` is unchanged.
 
 5.2 Normalization
 -----------------

@@ -697,3 +697,107 @@ The growth from the starting utilization is the clock tree, the repair
 buffers and the hold buffers. Runs 12 and 14 need a sixth of run 09's hold
 buffers, because the scan chains follow the tree's leaf nets and the SRAMs
 are clocked ahead of the registers that feed them (sections 8.1 and 10).
+
+17 Release 1.1: saturation flag
+===============================
+
+Release 1.1 adds one field to the first selection word: bit 34,
+``saturated``, set when any of the user's 1,024 sums saturated in any
+addition (Ozona-BPS port interface, sections 4.1 and 5.1). Everything else
+at the ports is that of release 1.0. The change is made as an all-layer
+functional ECO on release 1.0's signed-off database. Release 1.0's RTL,
+scripts and database stay as they are, and ``make`` still rebuilds them.
+
+17.1 Logic
+----------
+
+The accumulator keeps one flag per context, beside the tag and noise term
+that it holds per context. An entry in S4 saturates when either adder's
+34-bit sum lies outside the 32-bit range, which is the condition that
+already selects the clamp value of the saturating adders. The first entry
+of a user's first vector (first set, word 0, slot 0) loads its context's
+flag with its own condition, and every later entry of the user ORs its
+condition into the flag. The flags are clocked by the word register's gated
+clock, whose enable is S4's valid, because the datapath clock has no edge
+while a user's last entry is alone in S4. They have no reset, because the
+first-entry load starts every user clean and a flag is read only after its
+user's first vector.
+
+A closed context's flag is presented to the search beside its tag and
+noise term, and stays stable until the search releases the context. The
+search loads it into queue slot 0 whenever the tag's slot 0 loads, and
+into the active register at a search start. The flag has no slot 1: with
+two contexts, slot 1 is full only while the accumulator still presents the
+context that it holds, so slot 0 can always load from the accumulator. The
+first selection word carries the active flag in bit 34. The egress already
+stores bit 34 of the first word in each of its four entries, because a read
+response carries data bit 2 there, so the egress gains no register.
+
+Two invariants make selects redundant, and each is an RTL assertion that
+every bench run checks. ``power_imag_in_range`` states that a power's
+imaginary sum never saturates (its product is zero), so the flag does not
+mask the imaginary adder on power entries. ``pending_slot_presented``
+states that while queue slot 1 is full the accumulator presents the same
+context, tag, noise term and a stable flag.
+
+17.2 ECO method
+---------------
+
+The patch to the RTL, model, testbench and test cases lives in ``eco/`` and
+is applied by ``make eco-source`` to a copy in ``build/eco/source``. The
+patched RTL is synthesized with the frozen flow's settings (``make
+eco-synth``). That netlist is the reference of the equivalence check, and
+none of its cones enters the layout: copying the new registers' fan-in
+cones would duplicate both 34-bit saturating adders and their selectors.
+
+The ECO script starts from release 1.0's final database and sign-off
+parasitics (``make flag-eco``). The nets that the change joins are found in
+the release netlist by ``eco/find_nets.py``. It gives every register random
+contents, simulates the gates, and takes the one net driven by a logic gate
+that equals, in 4,096 samples, a condition that the RTL defines on the
+named registers: the two adders' in-range conditions, the search start and
+its complement, the load of queue slot 0, and the four egress entries'
+selection writes. The script then adds the cells below, places them with
+every start cell locked, repairs timing with every start cell kept as it
+is, and routes only the nets that a new pin joined.
+
+==============================  =========================  ==============================================
+Cells                           Kind                       Function
+==============================  =========================  ==============================================
+accumulator, 2 registers        SDFHx1                     one flag per context, word register's clock
+accumulator, 6 gates            NAND2, 2 AND5, NAND2,      entry saturated (from both in-range nets),
+                                NOR2, INV                  first entry of a user, context select
+accumulator, 6 gates            2 AND2, 2 NOR2, 2 AO21     next state of each flag: kept unless the
+                                                           first entry clears it, set on saturation
+accumulator, 2 gates            INV, AO22                  flag of the presented context, inverted
+search, 2 registers             SDFHx1                     queue slot 0 and active flag, free clock
+search, 3 gates                 INV, 2 AOI22               next state of both search flags
+egress, 5 gates                 INV, 4 AO21                entry bit 34: flag on a selection write
+==============================  =========================  ==============================================
+
+The plan is therefore 4 registers and 22 gates, 26 cells. Each new
+register is a scan flop that takes the clock net and scan enable of the
+nearest register of its group (the word register for the accumulator's
+flags, queue slot 0's tag and the active tag for the search's) and enters
+that register's scan chain just ahead of it. Timing repair may size the
+new cells and add buffers on any net, and resizes, moves or removes no
+start cell; the script stops if one changed.
+
+17.3 Targets
+------------
+
+Release 1.1 has its own sign-off configuration, which includes the same
+locked limits, takes the patched RTL and its synthesis, and carries a
+frozen table against release 1.0's database: ports, pins, pin order,
+outline, the placement of every start cell, and the clock tree, with the
+four new registers as its only listed sinks. Its own goals are below.
+Every target of the block (sections 7 to 14) holds as for release 1.0.
+
+==============================  =============  ===================================================
+Goal                            Bound          Derivation
+==============================  =============  ===================================================
+cells added                     at most 52     twice the 26 planned cells, hold and repair
+                                               buffers counted
+start cells moved               0              the release's placement is kept
+start cells removed             0              no gate of the release is swept
+==============================  =============  ===================================================
