@@ -40,12 +40,15 @@ mkdir -p "$out_dir"
 # Flatten to plain Verilog
 # Icarus parses neither the RTL's assignment patterns nor its concurrent
 # assertion, so yosys elaborates the RTL and writes it back out. The SRAMs
-# and the clock-gate cell stay boxes and get their models in Icarus.
+# and the clock-gate cell stay boxes and get their models in Icarus. A write
+# to one bit of a register array leaves a bit-wise mux, which Icarus does
+# not know, so it is mapped to gates.
 yosys -q -l "$out_dir/yosys.log" -p "
     read_verilog -sv -lib $models
     read_slang --top bps --ignore-assertions $rtl_files
     hierarchy -top bps
     proc
+    bwmuxmap
     chformal -remove
     opt_clean
     write_verilog -noattr $out_dir/bps_flat.v
