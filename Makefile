@@ -417,5 +417,6 @@ flag-checks:
 
 # Release 1.1's bench, mutants and coverage on the patched copy
 eco-ci: eco-source
+	python3 $(ECO_SOURCE)/model/test_model.py
 	signoff run signoff/bps_flag.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out build/signoff-ci-flag
