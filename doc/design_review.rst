@@ -165,11 +165,13 @@ budgets. E1 to E4 are its findings.
        several hundred cells beside the full centre channel against about
        ten, and puts a second load on every read-data and product bit.
      - high
-     - The ECO finds the adders' existing in-range (clamp-select) nets from
-       the named registers and joins only the new registers and gates to
+     - The ECO finds the adders' existing clamp-select conditions from the
+       named registers (the real adder's out-of-range net and the imaginary
+       adder's in-range net) and joins only the new registers and gates to
        them. The patched synthesis is the equivalence reference only.
-     - ECO log of cells added by kind (run 15 record), sign-off ``frozen``,
-       ``equiv`` and ``rtl`` on the ECO database, goal ``cells_added``
+     - ECO summary of cells added by kind (run 15 and run 16 records),
+       sign-off ``frozen``, ``equiv`` and ``rtl`` on the ECO database, goal
+       ``cells_added``
    * - E2
      - Bit 34 of the egress entries is not constant: a read response
        carries data bit 2 there, so a read of ``SHIFT`` = 4 gives 1.
