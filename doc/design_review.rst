@@ -166,8 +166,7 @@ budgets. E1 to E4 are its findings.
        ten, and puts a second load on every read-data and product bit.
      - high
      - The ECO finds the adders' existing clamp-select conditions from the
-       named registers (the real adder's out-of-range net and the imaginary
-       adder's in-range net) and joins only the new registers and gates to
+       named registers (the two adders' in-range nets) and joins only the new registers and gates to
        them. The patched synthesis is the equivalence reference only.
      - ECO summary of cells added by kind (run 15 and run 16 records),
        sign-off ``frozen``, ``equiv`` and ``rtl`` on the ECO database, goal

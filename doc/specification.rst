@@ -755,9 +755,8 @@ parasitics (``make flag-eco``). The nets that the change joins are found in
 the release netlist by ``eco/find_nets.py``. It gives every register random
 contents, simulates the gates, and takes the one net driven by a logic gate
 that equals, in 4,096 samples, a condition that the RTL defines on the
-named registers: the real adder's out-of-range condition (an inverter
-behind the net that drives its clamp selects), the imaginary adder's
-in-range condition, the search start and its complement, the load of queue slot 0, and the four egress entries'
+named registers: the two adders' in-range conditions, which select their
+clamp values, the search start and its complement, the load of queue slot 0, and the four egress entries'
 selection writes. The script then adds the cells below, places them with
 every start cell locked, repairs timing with every start cell kept as it
 is, and routes only the nets that a new pin joined.
@@ -766,11 +765,10 @@ is, and routes only the nets that a new pin joined.
 Cells                           Kind                       Function
 ==============================  =========================  ==============================================
 accumulator, 2 registers        SDFHx1                     one flag per context, word register's clock
-accumulator, 6 gates            INV, 2 AND5, NAND2,        imaginary out of range, first entry of a
-                                NOR2, INV                  user, context select
-accumulator, 6 gates            2 AND2, 2 NOR2, 2 AO221    next state of each flag: kept unless the
-                                                           first entry clears it, set when either
-                                                           adder is out of range
+accumulator, 6 gates            NAND2, 2 AND5, NAND2,      entry saturated (from both in-range nets),
+                                NOR2, INV                  first entry of a user, context select
+accumulator, 6 gates            2 AND2, 2 NOR2, 2 AO21     next state of each flag: kept unless the
+                                                           first entry clears it, set on saturation
 accumulator, 2 gates            INV, AO22                  flag of the presented context, inverted
 search, 2 registers             SDFHx1                     queue slot 0 and active flag, free clock
 search, 3 gates                 INV, 2 AOI22               next state of both search flags

@@ -182,7 +182,7 @@ def conditions(state):
     select_push = register("search.sel_push")
 
     found = {
-        "real_out_of_range": ~real_in_range & MASK,
+        "real_in_range": real_in_range,
         "imag_in_range": imag_in_range,
         "start": start,
         "start_n": ~start & MASK,

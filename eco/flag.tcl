@@ -242,29 +242,24 @@ proc place_flop {key master group data state} {
 }
 
 # Accumulator: an entry saturates when either adder's clamp select is set.
-# The real adder's out-of-range net is an inverter behind its in-range net,
-# which drives the adder's whole clamp, so the flag loads only that
-# inverter. The first entry of a user's first vector (first set, word and
-# slot 0) loads its context's flag, and every later entry ORs into it.
-set real_out  [found_net real_out_of_range]
-set imag_out  [gate flag_imag_out INVx1_ASAP7_75t_L [list A [found_net imag_in_range]]]
+# The first entry of a user's first vector (first set, word and slot 0)
+# loads its context's flag, and every later entry ORs into it.
+set saturated [gate flag_saturated NAND2x2_ASAP7_75t_L [list A [found_net real_in_range] B [found_net imag_in_range]]]
 set zero_low  [gate flag_zero_low AND5x1_ASAP7_75t_L [list A [lindex $word_n 0] B [lindex $word_n 1] C [lindex $word_n 2] D [lindex $word_n 3] E [lindex $word_n 4]]]
 set zero_high [gate flag_zero_high AND5x1_ASAP7_75t_L [list A [lindex $word_n 5] B [lindex $word_n 6] C [lindex $slot_n 0] D [lindex $slot_n 1] E [lindex $slot_n 2]]]
 set nonzero   [gate flag_nonzero NAND2x1_ASAP7_75t_L [list A $zero_low B $zero_high]]
 set first     [gate flag_first_entry NOR2x1_ASAP7_75t_L [list A $first_n B $nonzero]]
 set context   [gate flag_context INVx1_ASAP7_75t_L [list A $context_n]]
 
-# The out-of-range nets arrive late, so each next state is a single AO221
-# behind them, beside the adders. A flag is kept unless the first entry of
-# its context clears it.
+# The in-range nets arrive late, so each next state is one AO21 behind the
+# saturation gate, and both sit beside the adders. A flag is kept unless
+# the first entry of its context clears it.
 set clear0 [gate flag_clear0 AND2x2_ASAP7_75t_L [list A $context_n B $first]]
-set keep0  [gate flag_keep0 NOR2x1_ASAP7_75t_L [list A $flag0_n B $clear0] [list $real_out]]
-set next0  [gate flag_next0 AO221x1_ASAP7_75t_L \
-  [list A1 $context_n A2 $real_out B1 $context_n B2 $imag_out C $keep0] [list $real_out]]
+set keep0  [gate flag_keep0 NOR2x1_ASAP7_75t_L [list A $flag0_n B $clear0] [list $saturated]]
+set next0  [gate flag_next0 AO21x2_ASAP7_75t_L [list A1 $context_n A2 $saturated B $keep0] [list $saturated]]
 set clear1 [gate flag_clear1 AND2x2_ASAP7_75t_L [list A $context B $first]]
-set keep1  [gate flag_keep1 NOR2x1_ASAP7_75t_L [list A $flag1_n B $clear1] [list $real_out]]
-set next1  [gate flag_next1 AO221x1_ASAP7_75t_L \
-  [list A1 $context A2 $real_out B1 $context B2 $imag_out C $keep1] [list $real_out]]
+set keep1  [gate flag_keep1 NOR2x1_ASAP7_75t_L [list A $flag1_n B $clear1] [list $saturated]]
+set next1  [gate flag_next1 AO21x2_ASAP7_75t_L [list A1 $context A2 $saturated B $keep1] [list $saturated]]
 place_flop flag0 SDFHx1_ASAP7_75t_L {^accumulator\.acc_wdata} $next0 $flag0_n
 place_flop flag1 SDFHx1_ASAP7_75t_L {^accumulator\.acc_wdata} $next1 $flag1_n
 
