@@ -13,3 +13,17 @@ bps,setup_slack_ns,0.017237
 bps,synth_cells,64443
 bps,timed_endpoints,42176
 bps,wire_length_um,490326
+bps_flag,bench_vector_cycles,528
+bps_flag,cell_area_um2,9729
+bps_flag,core_area_um2,29682
+bps_flag,die_area_um2,31160.2
+bps_flag,die_aspect,1.3886
+bps_flag,excepted_endpoints,0
+bps_flag,exceptions,2
+bps_flag,hold_slack_ns,0.004244
+bps_flag,period_ns,0.888
+bps_flag,power_mw,53.0054
+bps_flag,setup_slack_ns,0.001523
+bps_flag,synth_cells,64758
+bps_flag,timed_endpoints,42192
+bps_flag,wire_length_um,492255
