@@ -213,7 +213,12 @@ budgets. E1 to E4 are its findings.
 ========
 
 The testbench runs, the egress assertions and the floorplan check run in CI
-on every landing. R7, R8, R9, R10 and S2 are measured on run 14's routed
-database by the own checks that ``make signoff`` runs, and each meets its
-limit there. Run 14, a ``make signoff`` from a clean checkout, gives
-SIGNOFF PASS (its record).
+on every landing, for release 1.0 and for release 1.1's patched copy. R7,
+R8, R9, R10 and S2 are measured by the own checks that ``make signoff``
+runs, on run 14's database for release 1.0 and on run 16's for release
+1.1, and each meets its limit on both. E1 to E4 are covered as listed:
+in run 16 the ECO added 26 cells with no start cell moved, removed or
+resized, ``frozen``, ``equiv`` and ``rtl`` passed, and the flag cases
+passed on the RTL and, through gate simulation, on the patched synthesis
+and the ECO netlist. Run 14 and run 16 each give SIGNOFF PASS (their
+records).

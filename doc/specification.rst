@@ -801,3 +801,26 @@ cells added                     at most 52     twice the 26 planned cells, hold 
 start cells moved               0              the release's placement is kept
 start cells removed             0              no gate of the release is swept
 ==============================  =============  ===================================================
+
+Run 16 built release 1.1 from a clean clone: 26 cells added, none of
+release 1.0's moved, removed or resized, and every target of the block met,
+with the worst setup slack at +1.5 ps against release 1.0's +17.2 ps (its
+record gives the path).
+
+17.4 Verification
+-----------------
+
+The patched model sets the flag of a user when any addition into any of
+its sums saturates, and the patched bench compares every response word,
+bit 34 of each type-8 word included, with the model's. The bench keeps
+release 1.0's twelve runs, and the directed cases are new segments of
+them: saturation only in power 31 of a lone single-vector user at s = 0
+(``test=latency``), only in a power, a real part or an imaginary part, only
+at the first or the last vector, and a sum that saturates and returns into
+range (``test=saturation``), saturated and clean users in both orders and
+both contexts with both queue slots full, and a read of ``SHIFT`` = 4
+queued beside them (``test=egress``), and a reset between a saturated
+user's close and its selection (``test=reset``). Sign-off runs every run on
+the RTL and, through gate simulation, on the patched synthesis and the ECO
+netlist. CI runs the patched model's self-checks and sign-off's bench,
+coverage and mutants on the patched copy.

@@ -27,6 +27,9 @@ run11  3       detailed route, cut  12.1        n/a        n/a         0        
 run12  3       GDS, sign-off        12.9        0          -1.0        0          0      9,728
 run13  3       ECO, sign-off pass   17.2        0          4.2         0          0      9,725
 run14  3       release, sign-off    17.2        0          4.2         0          0      9,725
+run15  3       flag ECO, sign-off   1.5         0          4.2         0          0      9,729
+run16  3       release 1.0          17.2        0          4.2         0          0      9,725
+run16  3       release 1.1          1.5         0          4.2         0          0      9,729
 =====  ======  ===================  ==========  =========  ==========  =========  =====  =========
 
 For runs 01 and 02, hold is the flow's fast-corner figure before any hold
@@ -54,7 +57,15 @@ Run 13's figures are sign-off's on the database of its third ECO attempt,
 which gave SIGNOFF PASS; its flow and ECO ran at different commits.
 Run 14 is the whole ``make signoff`` of release 1.0 from a clean checkout,
 and its database equals run 13's third ECO database.
+Run 15 developed release 1.1's ECO on run 14's database; its row gives
+sign-off on the third attempt's database, which failed only its record.
+Run 16 built both releases in a clean clone: release 1.0's database again
+equals run 14's, and release 1.1's equals run 15's third attempt (both
+by the MD5 sums of the final DEF and netlist). Its release 1.1 row is
+sign-off of ``signoff/bps_flag.toml``, and the ECO's own overflow and DRC
+figures are those of its incremental route.
 
-``signoff.csv`` is written by ``signoff run signoff/bps.toml --record``. Its
-rows come from run 14 (the same file as from run 13's third ECO database),
-and sign-off's ``record`` check compares later runs with it.
+``signoff.csv`` is written by ``signoff run ... --record``. Its rows for
+``bps`` come from run 14 (run 13's third ECO database and run 16 wrote the
+same ones), and its rows for ``bps_flag`` from run 16's sign-off of release
+1.1. Sign-off's ``record`` check compares later runs with it.
