@@ -21,6 +21,9 @@ the ECO and gave SIGNOFF PASS on release 1.1's own configuration
 passing on both databases. It ran as `make finish`, `make signoff-1.0` and
 `make signoff-1.1` at three successive commits that changed no input of
 the flow to GDS, not as one `make signoff` (`runs/run16_release_1_1.rst`).
+Release 1.1's sources (RTL patch, ECO script, configuration) are those of
+commit 03af821, which run 16 built; later commits add records and
+documents only. The figures below come from run 16 at that commit.
 Release notes are in `doc/release_notes_1_1.rst` and, for release 1.0, in
 `doc/release_notes.rst`. `signoff run signoff/bps_flag.toml --release`
 on run 16's release 1.1 database, with the recorded `runs/signoff.csv`,
@@ -132,6 +135,10 @@ Weak points, not misses:
   of 315).
 - The timing models keep only the latest clock-to-output delay (integration
   notes, section 1.3).
+- The ECO script `eco/flag.tcl` repeats release 1.0's ECO script in its
+  incremental route and its DRT-1231 retry (the duplicates tool lists the
+  pair); release 1.0's script was left as it is, so the two were not
+  merged.
 - Two mutants of sign-off's draw survive in both releases (run 13 record);
   the second rests on a two-context limit that was not proved on the whole
   block.
