@@ -89,6 +89,46 @@ proc pin_net {inst pin} {
   return $net
 }
 
+# A register's state is taken where the new load costs the release least:
+# from its output net, or from the output of a non-inverting buffer that the
+# output already drives, whichever driver has the most setup slack. The
+# scan flops drive weakly, and a new pin with its wire on a register's own
+# output slows every path through it; the buffers behind a register often
+# drive only paths with hundreds of picoseconds to spare.
+proc setup_slack_through {inst pin} {
+  set found [get_pins -quiet "[$inst getName]/$pin"]
+  if {![llength $found]} {
+    utl::error FLW 969 "flag: no timing pin [$inst getName]/$pin"
+  }
+  set path [lindex [find_timing_paths -through $found -path_delay max] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [expr {[$path slack] * 1e12}]
+}
+
+proc register_tap {name pin} {
+  set inst [register $name]
+  set best_net [pin_net $inst $pin]
+  set best_slack [setup_slack_through $inst $pin]
+  set best_driver "[$inst getName]/$pin"
+  foreach iterm [$best_net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst || ![$iterm isInputSignal]} continue
+    if {![regexp {^BUF} [[$load getMaster] getName]]} continue
+    set slack [setup_slack_through $load Y]
+    if {$slack > $best_slack} {
+      set best_net [pin_net $load Y]
+      set best_slack $slack
+      set best_driver "[$load getName]/Y"
+    }
+  }
+  utl::info FLW 968 [format "flag: %s/%s taken from %s (%s), setup slack %.1f ps" \
+    $name $pin $best_driver [$best_net getName] $best_slack]
+  dict set ::taps "$name/$pin" [list $best_driver $best_slack]
+  return $best_net
+}
+
 proc found_net {label} {
   set net [[ord::get_db_block] findNet $::flag_net($label)]
   if {$net eq "NULL"} {
@@ -207,16 +247,17 @@ global_route -start_incremental
 step "incremental routing started"
 
 # Registers of the release
-set first_n     [pin_net [register accumulator.s4_meta_q\[14\]] QN]
-set context_n   [pin_net [register accumulator.s4_meta_q\[12\]] QN]
-set done_n      [pin_net [register accumulator.ctx_done_ctx] QN]
+set taps {}
+set first_n     [register_tap accumulator.s4_meta_q\[14\] QN]
+set context_n   [register_tap accumulator.s4_meta_q\[12\] QN]
+set done_n      [register_tap accumulator.ctx_done_ctx QN]
 set word_n      {}
 foreach bit {4 5 6 7 8 9 10} {
-  lappend word_n [pin_net [register accumulator.s4_meta_q\[$bit\]] QN]
+  lappend word_n [register_tap accumulator.s4_meta_q\[$bit\] QN]
 }
-set slot_n [list [pin_net [register accumulator.imag_lane\[1\]] QN] \
-  [pin_net [register accumulator.imag_lane\[2\]] QN] \
-  [pin_net [register accumulator.s4_meta_q\[3\]] QN]]
+set slot_n [list [register_tap accumulator.imag_lane\[1\] QN] \
+  [register_tap accumulator.imag_lane\[2\] QN] \
+  [register_tap accumulator.s4_meta_q\[3\] QN]]
 
 # Flag registers, named as the patched synthesis names them. Their outputs
 # feed back into their own next-state gates, so the nets come first.
@@ -470,6 +511,9 @@ foreach inst $new_cells {
 }
 foreach name $entries {
   puts $file "joined  $name/D"
+}
+dict for {tap source} $taps {
+  puts $file [format "tap     %s from %s, release setup slack %.1f ps" $tap {*}$source]
 }
 close $file
 step "written"
