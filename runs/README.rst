@@ -30,6 +30,7 @@ run14  3       release, sign-off    17.2        0          4.2         0        
 run15  3       flag ECO, sign-off   1.5         0          4.2         0          0      9,729
 run16  3       release 1.0          17.2        0          4.2         0          0      9,725
 run16  3       release 1.1          1.5         0          4.2         0          0      9,729
+run17  3       flag ECO, sign-off   17.2        0          4.2         0          0      9,729
 =====  ======  ===================  ==========  =========  ==========  =========  =====  =========
 
 For runs 01 and 02, hold is the flow's fast-corner figure before any hold
@@ -64,6 +65,9 @@ equals run 14's, and release 1.1's equals run 15's third attempt (both
 by the MD5 sums of the final DEF and netlist). Its release 1.1 row is
 sign-off of ``signoff/bps_flag.toml``, and the ECO's own overflow and DRC
 figures are those of its incremental route.
+Run 17 made the flag ECO with its register taps moved off the critical
+nets (commit 76be49b) on run 16's release 1.0 database, in a clone of its
+own; its row is sign-off of ``signoff/bps_flag.toml`` on that database.
 
 ``signoff.csv`` is written by ``signoff run ... --record``. Its rows for
 ``bps`` come from run 14 (run 13's third ECO database and run 16 wrote the
