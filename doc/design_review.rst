@@ -168,7 +168,7 @@ budgets. E1 to E4 are its findings.
      - The ECO finds the adders' existing clamp-select conditions from the
        named registers (the two adders' in-range nets) and joins only the new registers and gates to
        them. The patched synthesis is the equivalence reference only.
-     - ECO summary of cells added by kind (run 15 and run 16 records),
+     - ECO summary of cells added by kind (run 15, 16, 17 and 18 records),
        sign-off ``frozen``, ``equiv`` and ``rtl`` on the ECO database, goal
        ``cells_added``
    * - E2
@@ -215,10 +215,10 @@ budgets. E1 to E4 are its findings.
 The testbench runs, the egress assertions and the floorplan check run in CI
 on every landing, for release 1.0 and for release 1.1's patched copy. R7,
 R8, R9, R10 and S2 are measured by the own checks that ``make signoff``
-runs, on run 14's database for release 1.0 and on run 16's for release
+runs, on run 14's database for release 1.0 and on run 18's for release
 1.1, and each meets its limit on both. E1 to E4 are covered as listed:
-in run 16 the ECO added 26 cells with no start cell moved, removed or
+in run 18 the ECO added 26 cells with no start cell moved, removed or
 resized, ``frozen``, ``equiv`` and ``rtl`` passed, and the flag cases
 passed on the RTL and, through gate simulation, on the patched synthesis
-and the ECO netlist. Run 14 and run 16 each give SIGNOFF PASS (their
+and the ECO netlist. Runs 14 and 18 each give SIGNOFF PASS (their
 records).

@@ -156,7 +156,7 @@ in flat timing, or with the earliest figures of this table.
 
 Release 1.1 is an ECO on release 1.0's database, and its views are built
 by the same ``make handoff`` from its database (``HANDOFF_RESULTS`` set to
-the variant ``flag``). Run 16 wrote them and every check above passed.
+the variant ``flag``). Run 18 wrote them and every check above passed.
 The table gives which views changed against release 1.0's, compared file
 by file.
 
@@ -165,23 +165,23 @@ View        Changed      Reason
 ==========  ===========  ====================================================================
 LEF         no           the file is identical: outline, pins, pin order and obstructions
                          are release 1.0's
-GDS         yes          26 cells added and 110 nets rerouted by the ECO
+GDS         yes          26 cells added and 118 nets rerouted by the ECO
 netlists    yes          4 registers and 22 gates added (68,781 cells in ``bps.v``), four
                          egress register inputs and four scan-chain links reconnected
 SPEF        yes          the added and rerouted nets, among them three clock leaf nets
 SDC         figures no   every delay and limit is release 1.0's; the reference pin of the
                          port budgets names another register, since the mean arrival that
                          picks it moved by 0.2 ps
-Liberty     yes          table entries move by up to 5.0 ps at the slow corner and 2.1 ps
+Liberty     yes          table entries move by up to 5.1 ps at the slow corner and 2.1 ps
                          at the fast one with the rerouted nets; the model check within
                          2 ps passes
 ==========  ===========  ====================================================================
 
 Read back on release 1.1's database, the functional SDC gives a worst
-setup slack of 1.5 ps and a worst hold slack of 26.4 ps at the slow corner,
+setup slack of 17.2 ps and a worst hold slack of 26.4 ps at the slow corner,
 and 178.8 ps and 4.2 ps at the fast corner, as with the project's
 constraints. The timing model's figures in section 1.3 hold for release
-1.1 within 0.1 ps. The pins and port timing of section 2 and the power
+1.1 within 0.2 ps. The pins and port timing of section 2 and the power
 grid of section 3 are unchanged.
 
 2 Pins and port timing

@@ -46,35 +46,43 @@ section 1. Section 1.4 there gives which views changed.
 ==============
 
 The runs behind the release are recorded in ``runs/``. Run 15 developed
-the ECO on release 1.0's database; run 16 built both releases in a clean
-clone.
+the ECO on release 1.0's database, run 16 built both releases in a clean
+clone in three steps, and run 17 moved the ECO's register taps off the
+critical nets. Run 18 is one ``make signoff SIGNOFF_ARGS=--record`` of
+commit 76be49b in a clean clone with an empty build folder, and is the
+release run. Release 1.1's sources are those of commit 76be49b.
 
 ==========================================  =====================================================
 Run                                         Result
 ==========================================  =====================================================
-``make signoff-1.0`` in a clean clone       release 1.0's database rebuilt to its MD5 sums;
-(run 16)                                    SIGNOFF PASS, 28 checks passed; own checks pass
-``make signoff-1.1 SIGNOFF_ARGS=--record``  SIGNOFF PASS, 29 checks passed, 5 not applicable;
-in the same clone (run 16)                  database equal to run 15's third attempt
+``make signoff`` in a clean clone           release 1.0's database rebuilt to its MD5 sums;
+(run 18), release 1.0 half                  SIGNOFF PASS, 28 checks passed; own checks pass
+the same command, release 1.1 half          SIGNOFF PASS, 29 checks passed, 5 not applicable;
+                                            database equal to run 17's by its MD5 sums
 own checks of release 1.1's database        floorplan, SLVT share, stage slack, register fanout
                                             and clone list, clock tree, scan shift, four-state
                                             reset: every one passes
-``signoff run signoff/bps_flag.toml         SIGNOFF PASS, 30 checks passed (record compared)
---release``
+``signoff run --release`` on release 1.1's  SIGNOFF PASS, 30 checks passed (record compared)
+configuration
 ``make handoff`` on release 1.1's database  every view written and checked; LEF identical to
                                             release 1.0's
 ``make ci`` on a clean clone                passes, with release 1.1's model checks, bench,
                                             coverage and mutants
 ==========================================  =====================================================
 
+Release 1.1's final database (variant ``flag``) has these MD5 sums::
+
+    8814a5cbe714597aa5995e2264d6ad0f  6_final.def
+    8016e992132e083c4db1c4edb5763ce8  6_final.v
+
 The main figures of release 1.1 are given below beside release 1.0's.
 
 ======================================  ======================  ==============  ==============
 Figure                                  Limit                   Release 1.0     Release 1.1
 ======================================  ======================  ==============  ==============
-setup slack, worst mode and corner      at least 0              +17.2 ps        +1.5 ps
+setup slack, worst mode and corner      at least 0              +17.2 ps        +17.2 ps
 hold slack, worst mode and corner       at least 0              +4.2 ps         +4.2 ps
-clock slew (TT)                         at most 60 ps           32.4 ps         36.7 ps
+clock slew (TT)                         at most 60 ps           32.4 ps         35.6 ps
 clock insertion, skew, slow             350 ps, 80 ps           329.5, 62.6     329.6, 62.6
 clock insertion, skew, fast             350 ps, 80 ps           225.8, 53.5     225.8, 53.5
 mean insertion, slow and fast           300 +- 25, 180 +- 25    277.6, 182.2    277.8, 182.4
@@ -90,11 +98,11 @@ cells added by the ECO                  at most 52              none            
 The items below were not run, were estimated, or hold a known weakness.
 Those of release 1.0 (its notes, section 3) hold for release 1.1 as well.
 
-* The worst setup slack fell from +17.2 ps to +1.5 ps, on the word
-  register's path through the XNOR that gives the real adder's in-range
-  condition, which the flag now also loads. A version that took the
-  inverter behind it read -27.6 ps at the flag registers (run 16 record)
-  and was withdrawn.
+* The worst setup slack is release 1.0's, on the pair aligner. The
+  flag's NAND2x2 on the real adder's in-range XNOR costs the word
+  register's paths through it about 9 ps, which keep about 23 ps (run 17
+  record). Run 16's database, whose first-entry detect loaded three scan
+  flops on those paths directly, read +1.5 ps; it is not the release.
 * The first-entry detect compares the word and slot numbers. A load of the
   flag at other entries of the first vector cannot be told apart at the
   ports, so mutants there would survive unless proved.

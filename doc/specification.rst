@@ -775,6 +775,14 @@ search, 3 gates                 INV, 2 AOI22               next state of both se
 egress, 5 gates                 INV, 4 AO21                entry bit 34: flag on a selection write
 ==============================  =========================  ==============================================
 
+A register of the release that the new gates read is taken from its own
+output or from the output of a non-inverting buffer that the output already
+drives, whichever driver has the most setup slack in release 1.0's timing
+with its sign-off parasitics. The scan flops drive weakly, and a new pin
+with its wire on the output of a register of the first-entry detect slowed
+every path through it by up to 22 ps (run 17 record); the buffers behind
+those registers drive only paths with hundreds of picoseconds to spare.
+
 The plan is therefore 4 registers and 22 gates, 26 cells. Each new
 register is a scan flop that takes the clock net and scan enable of the
 nearest register of its group (the word register for the accumulator's
@@ -802,10 +810,13 @@ start cells moved               0              the release's placement is kept
 start cells removed             0              no gate of the release is swept
 ==============================  =============  ===================================================
 
-Run 16 built release 1.1 from a clean clone: 26 cells added, none of
-release 1.0's moved, removed or resized, and every target of the block met,
-with the worst setup slack at +1.5 ps against release 1.0's +17.2 ps (its
-record gives the path).
+Run 18, one ``make signoff`` from a clean clone, built release 1.1: 26
+cells added, none of release 1.0's moved, removed or resized, and every
+target of the block met, with the worst setup slack at +17.2 ps on release
+1.0's own worst paths. The word register's paths through the real adder's
+in-range net, which the flag also loads, keep about 23 ps (run 17 record).
+Run 16's database, before the register taps of section 17.2, read +1.5 ps
+there.
 
 17.4 Verification
 -----------------

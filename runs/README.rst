@@ -31,6 +31,8 @@ run15  3       flag ECO, sign-off   1.5         0          4.2         0        
 run16  3       release 1.0          17.2        0          4.2         0          0      9,725
 run16  3       release 1.1          1.5         0          4.2         0          0      9,729
 run17  3       flag ECO, sign-off   17.2        0          4.2         0          0      9,729
+run18  3       release 1.0          17.2        0          4.2         0          0      9,725
+run18  3       release 1.1          17.2        0          4.2         0          0      9,729
 =====  ======  ===================  ==========  =========  ==========  =========  =====  =========
 
 For runs 01 and 02, hold is the flow's fast-corner figure before any hold
@@ -68,8 +70,13 @@ figures are those of its incremental route.
 Run 17 made the flag ECO with its register taps moved off the critical
 nets (commit 76be49b) on run 16's release 1.0 database, in a clone of its
 own; its row is sign-off of ``signoff/bps_flag.toml`` on that database.
+Run 18 is one ``make signoff`` of commit 76be49b in a clean clone, the
+release run of both releases: release 1.0's database again equals run
+14's, and release 1.1's equals run 17's (MD5 sums of the final DEF and
+netlist).
 
 ``signoff.csv`` is written by ``signoff run ... --record``. Its rows for
-``bps`` come from run 14 (run 13's third ECO database and run 16 wrote the
-same ones), and its rows for ``bps_flag`` from run 16's sign-off of release
-1.1. Sign-off's ``record`` check compares later runs with it.
+``bps`` come from run 14 (run 13's third ECO database and runs 16 and 18
+wrote the same ones), and its rows for ``bps_flag`` from run 18's sign-off
+of release 1.1 (run 17's sign-off of the same database wrote the same
+ones). Sign-off's ``record`` check compares later runs with it.

@@ -22,8 +22,8 @@ bps_flag,excepted_endpoints,0
 bps_flag,exceptions,2
 bps_flag,hold_slack_ns,0.004244
 bps_flag,period_ns,0.888
-bps_flag,power_mw,53.0054
-bps_flag,setup_slack_ns,0.001523
+bps_flag,power_mw,53.0044
+bps_flag,setup_slack_ns,0.017228
 bps_flag,synth_cells,64758
 bps_flag,timed_endpoints,42192
-bps_flag,wire_length_um,492255
+bps_flag,wire_length_um,492262

@@ -14,19 +14,18 @@ made as an all-layer functional ECO on release 1.0's signed-off database
 scripts and database are unchanged, and `make signoff` still rebuilds its
 database to the MD5 sums in `runs/run14_release.rst`.
 
-Release 1.1 is **signed off**. Run 16, a clean clone with an empty build
-folder, rebuilt release 1.0 to those MD5 sums with SIGNOFF PASS, then made
-the ECO and gave SIGNOFF PASS on release 1.1's own configuration
+Release 1.1 is **signed off**. Run 18 is one `make signoff` of commit
+76be49b in a clean clone with an empty build folder, at eight threads. It
+rebuilt release 1.0 to those MD5 sums with SIGNOFF PASS, then made the ECO
+and gave SIGNOFF PASS on release 1.1's own configuration
 (`signoff/bps_flag.toml`), with `signoff/pending` empty and every own check
-passing on both databases. It ran as `make finish`, `make signoff-1.0` and
-`make signoff-1.1` at three successive commits that changed no input of
-the flow to GDS, not as one `make signoff` (`runs/run16_release_1_1.rst`).
-Release 1.1's sources (RTL patch, ECO script, configuration) are those of
-commit 03af821, which run 16 built; later commits add records and
-documents only. The figures below come from run 16 at that commit.
+passing on both databases (`runs/run18_release_1_1.rst`). Release 1.1's
+sources (RTL patch, ECO script, configuration) are those of commit
+76be49b; later commits add records, documents and the analysis script
+`eco/tap_slack.tcl` only. The figures below come from run 18.
 Release notes are in `doc/release_notes_1_1.rst` and, for release 1.0, in
 `doc/release_notes.rst`. `signoff run signoff/bps_flag.toml --release`
-on run 16's release 1.1 database, with the recorded `runs/signoff.csv`,
+on run 18's release 1.1 database, with the recorded `runs/signoff.csv`,
 gives SIGNOFF PASS with 30 checks passed.
 
 ![routed layout, cells coloured by unit](runs/layout_final.png)
@@ -44,15 +43,15 @@ colour. The ECO's 26 cells are too few to see at this scale.
 The table lists each target of the specification against the measured
 figure of each release. Sign-off figures use the parasitics that sign-off
 extracts, and the own checks read the same files. Release 1.0's figures
-come from run 14 (run 16 repeated them to the last digit), release 1.1's
-from run 16.
+come from run 14 (runs 16 and 18 repeated them to the last digit), release
+1.1's from run 18.
 
-| Target | Limit | Release 1.0 (run14) | Release 1.1 (run16) |
+| Target | Limit | Release 1.0 (run14) | Release 1.1 (run18) |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | 888 ps, no negative slack | +17.2 ps (func, SS) | +1.5 ps (func, SS) |
+| Core clock, setup, every mode and corner | 888 ps, no negative slack | +17.2 ps (func, SS) | +17.2 ps (func, SS) |
 | Hold, every mode and corner | no negative slack | +4.2 ps (FF) | +4.2 ps (FF) |
 | Slew and capacitance | Liberty limits | 0 over; 292.1 ps of 320, 13.7 fF of 23.0 | 0 over; 292.1 ps of 320, 13.7 fF of 23.0 |
-| Clock slew | at most 60 ps | 32.4 ps at TT | 36.7 ps at TT |
+| Clock slew | at most 60 ps | 32.4 ps at TT | 35.6 ps at TT |
 | Sustained rate | at most 528 cycles a vector | 528 | 528 |
 | Search latency, address to best-pair register | at most 11 cycles | 8 (assertion `search_latency`) | 8 (same assertion) |
 | Port-visible latency | 737 cycles | 737 (`test=latency`) | 737 (`test=latency`) |
@@ -73,7 +72,7 @@ from run 16.
 
 Release 1.1's own goals, from specification section 17.3:
 
-| Goal | Bound | Release 1.1 (run16) |
+| Goal | Bound | Release 1.1 (run18) |
 |---|---|---|
 | Cells added, hold and repair buffers counted | at most 52 (twice the 26 planned) | 26 (4 registers, 22 gates, no buffer) |
 | Start cells moved, removed | 0 | 0, 0 (none resized either) |
@@ -85,9 +84,9 @@ Closed:
 - Release 1.1: the flag in the RTL patch, model, bench and cases
   (`eco/`), the ECO script on release 1.0's database, its own sign-off
   configuration (`signoff/bps_flag.toml`), sign-off and own checks from a
-  clean checkout (run 16), hand-off views from its database, the stage
-  slack table and clone list regenerated from it, the review rows E1 to E4
-  (`doc/design_review.rst`), and release notes.
+  clean checkout (one `make signoff`, run 18), hand-off views from its
+  database, the stage slack table and clone list regenerated from it, the
+  review rows E1 to E4 (`doc/design_review.rst`), and release notes.
 - Release 1.0 records: the release is named by its commit, `make signoff`
   defaults to the eight threads at which its database repeats, and the
   MD5 sums of its final DEF and netlist are recorded. The layout picture
@@ -98,19 +97,16 @@ Closed:
   the ECO stage.
 
 Open: nothing of the specification's targets or of release 1.1's goals.
-`make signoff` was not run as one command from a single commit; its two
-halves ran at successive commits in run 16 (its record).
 
 Weak points, not misses:
-- Release 1.1's worst setup slack is +1.5 ps against release 1.0's
-  +17.2 ps. The flag's NAND2x2 loads the XNOR that gives the real adder's
-  in-range condition, which also drives that adder's whole clamp, and the
-  word register's path through it lost the margin. A version that took the
-  inverter behind that XNOR instead (run 16, first ECO) read -27.6 ps at
-  the flag registers through the imaginary adder's later net, and was
-  withdrawn. A release 1.1 with the margin back needs the flag logic
-  resized or moved on a routed database with extracted parasitics, which
-  was not tried.
+- Release 1.1's worst setup slack is release 1.0's (+17.2 ps, the pair
+  aligner). The flag's NAND2x2 on the real adder's in-range XNOR still
+  costs the word register's paths through it about 9 ps (+22.7 ps at
+  `accumulator.imag_lane[1]` against +32.5 ps in release 1.0;
+  `eco/tap_slack.tcl`, run 17 record). The first release 1.1 database
+  (run 16) had lost 31 ps there, 22 of them to first-entry detect pins on
+  the output of three scan flops; the ECO now takes those registers from
+  buffers that they already drive.
 - The flag's first-entry detect compares the word and slot numbers. Loading
   the flag at other entries of a user's first vector (word 64, slot 1, or
   the first power) cannot be told apart at the ports, since a first-vector
