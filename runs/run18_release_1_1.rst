@@ -62,8 +62,26 @@ Release 1.1
 ===========
 
 The flag ECO chose the same register taps as run 17 (four of them from
-buffers behind the registers) and added 26 cells, resizing, moving and
-removing no start cell. ``signoff run signoff/bps_flag.toml --record``::
+buffers behind the registers), and its summary equals run 17's line for
+line but for the folder names::
+
+    Figure                           Before        After
+    setup slack, slow (ps)            17.24        17.23
+    hold slack, fast (ps)              4.23         4.24
+    hold slack, slow (ps)             26.42        26.44
+    cells added                          26
+    start cells resized                   0
+    start cells moved                     0
+    start cells removed                   0
+    nets rerouted                        61
+
+The 26 cells are 4 SDFHx1, 4 AO21x1, 4 INVx1, 3 NOR2x1, 2 AND2x2, 2 AND5x1,
+2 AO21x2, 2 AOI22x1, 1 AO22x1, 1 NAND2x1 and 1 NAND2x2; repair added no
+buffer and resized nothing. The script routes the 61 nets that a new pin
+joined. The attempts that failed, and run 16's release 1.1 database with
+its +1.5 ps, are in the run 15, 16 and 17 records.
+
+``signoff run signoff/bps_flag.toml --record``::
 
     PASS  frozen       7 of 7 items passed, 196 s
     PASS  equiv        6 of 6 items passed, 125 s
