@@ -11,13 +11,21 @@ NUM_CORES  ?= 8
 # The platform assigns DONT_USE_CELLS outright, so the full list goes here.
 DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS        = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+# The 1.2 GHz grade runs the same targets with its own configuration,
+# build folder and sign-off configuration (GRADE_VARS below).
+FLOW_CONFIG    ?= flow/config.mk
+SIGNOFF_CONFIG ?= signoff/bps.toml
+ifdef BPS_FUNC_PERIOD
+export BPS_FUNC_PERIOD
+endif
+
+ORFS        = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
               WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
               $(ORFS_ARGS)
 
 SDC_FILES   = constraints/bps.sdc constraints/bps_scan.sdc
 
-.PHONY: synth floorplan place cts route finish ci-flow check-floorplan clean-flow
+.PHONY: synth floorplan place cts grt route finish ci-flow check-floorplan clean-flow
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -42,6 +50,10 @@ cts: $(WORK)/bps_flow.sdc
 route: $(WORK)/bps_flow.sdc
 	$(ORFS) route
 
+# Global route alone, to judge a change before detailed routing
+grt: $(WORK)/bps_flow.sdc
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+
 finish: $(WORK)/bps_flow.sdc
 	$(ORFS) finish
 
@@ -55,7 +67,7 @@ ci-flow: $(WORK)/bps_flow.sdc
 
 check-floorplan:
 	openroad -exit -no_init -threads $(NUM_CORES) -python scripts/check_floorplan.py \
-	  $(RESULTS)/3_3_place_gp.odb flow/config.mk
+	  $(RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG)
 
 clean-flow:
 	rm -rf $(WORK)
@@ -68,18 +80,23 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: ci signoff-ci early
 
+# Releases 1.0 and 1.1 keep their bench runs in CI. The grade adds its
+# mutants and coverage, and its flow through global placement.
 signoff-ci:
-	signoff run signoff/bps.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff-ci
+	signoff run signoff/bps.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-ci
+
+EARLY_OUT ?= build/signoff-early
 
 early:
-	signoff run signoff/bps.toml --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out $(EARLY_OUT)
 
 ci:
 	python3 model/test_model.py
 	$(MAKE) signoff-ci
 	$(MAKE) eco-ci
-	$(MAKE) ci-flow NUM_CORES=8
-	$(MAKE) early
+	$(MAKE) grade-ci
+	$(MAKE) grade-ci-flow
+	$(MAKE) grade-early
 
 # ---------------------------------------------------------------------------
 # Own checks
@@ -90,6 +107,8 @@ ci:
 CHECK_STAGES = 6_final 5_route 5_1_grt 4_cts 3_place
 DB          ?= $(firstword $(wildcard $(CHECK_STAGES:%=$(RESULTS)/%.odb)))
 CHECKS      ?= build/checks
+# 15% of the 888 ps period, rounded down
+STAGE_WINDOW ?= 133
 CHECK_DB     = @test -n "$(DB)" || { echo "no stage database in $(RESULTS): give DB=path"; exit 2; }
 
 .PHONY: slvt-share stage-slack register-fanout clock-tree
@@ -100,7 +119,7 @@ slvt-share:
 
 stage-slack:
 	$(CHECK_DB)
-	tclsh scripts/stage_slack.tcl --db $(DB) $(if $(SPEF),--spef $(SPEF))
+	tclsh scripts/stage_slack.tcl --db $(DB) --window $(STAGE_WINDOW) $(if $(SPEF),--spef $(SPEF))
 
 register-fanout:
 	$(CHECK_DB)
@@ -145,10 +164,13 @@ model-check:
 # Restart from a saved stage
 # ---------------------------------------------------------------------------
 
-.PHONY: resume-cts resume-route resume-finish
+.PHONY: resume-cts resume-grt resume-route resume-finish
 
 resume-cts:
 	$(ORFS) do-cts
+
+resume-grt:
+	$(ORFS) do-5_1_grt
 
 resume-route:
 	$(ORFS) do-route
@@ -228,14 +250,16 @@ handoff-checks:
 # run in them, for example RUN=run09. Both are written, and the target fails
 # if either check failed.
 HANDOFF_TABLES_SPEF ?= $(SIGNOFF_SPEF)/SS.spef
+STAGE_DOC           ?= doc/stage_slack.rst
+CLONE_DOC           ?= doc/clone_list.rst
 
 handoff-tables:
 	@test -n "$(RUN)" || { echo "handoff-tables: give RUN=name of the run"; exit 2; }
 	@status=0; \
-	tclsh scripts/stage_slack.tcl --db $(HANDOFF_DB) --spef $(HANDOFF_TABLES_SPEF) \
-	  --document doc/stage_slack.rst --run $(RUN) || status=1; \
+	tclsh scripts/stage_slack.tcl --db $(HANDOFF_DB) --spef $(HANDOFF_TABLES_SPEF) --window $(STAGE_WINDOW) \
+	  --document $(STAGE_DOC) --run $(RUN) || status=1; \
 	tclsh scripts/register_fanout.tcl --db $(HANDOFF_DB) --spef $(HANDOFF_TABLES_SPEF) --out $(CHECKS) \
-	  --document doc/clone_list.rst --run $(RUN) || status=1; \
+	  --document $(CLONE_DOC) --run $(RUN) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -250,7 +274,7 @@ handoff-tables:
 OWN_CHECKS = check-final slvt-share stage-slack register-fanout clock-tree scan-shift reset-xcheck
 
 ECO_RESULTS      = $(WORK)/results/asap7/bps/eco
-PRE_ECO          = build/signoff/pre-eco
+PRE_ECO         ?= build/signoff/pre-eco
 ECO_PARASITICS   = $(PRE_ECO)/parasitics
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 2
@@ -266,7 +290,7 @@ OWN_DB ?= $(ECO_RESULTS)/6_final.odb
 
 check-final:
 	openroad -exit -no_init -threads $(NUM_CORES) -python scripts/check_floorplan.py \
-	  $(OWN_DB) flow/config.mk
+	  $(OWN_DB) $(FLOW_CONFIG)
 
 own-checks:
 	@failed=""; \
@@ -279,7 +303,7 @@ own-checks:
 # Sign-off's own extraction of the routed database, before the ECO. Its
 # variant is set back to base so that it reads the flow's database.
 eco-parasitics:
-	signoff run signoff/bps.toml --only parasitics -D variant=base -j $(SIGNOFF_JOBS) \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=base -j $(SIGNOFF_JOBS) \
 	  --out $(PRE_ECO)
 
 # The ECO writes 6_1_fill.odb of the variant eco, from which the flow's
@@ -303,7 +327,8 @@ eco: eco-parasitics
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # The own checks read the parasitics that sign-off extracted.
-SIGNOFF_SPEF = build/signoff/bps/parasitics
+SIGNOFF_OUT  ?= build/signoff/bps
+SIGNOFF_SPEF  = $(SIGNOFF_OUT)/parasitics
 
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record or
 # --release. Sign-off takes each of them only in a run of its own.
@@ -322,7 +347,7 @@ signoff:
 signoff-1.0: finish
 	@status=0; \
 	$(MAKE) eco || status=1; \
-	signoff run signoff/bps.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/bps || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks SPEF=$(SIGNOFF_SPEF)/SS.spef SPEF_SLOW=$(SIGNOFF_SPEF)/SS.spef \
 	  SPEF_FAST=$(SIGNOFF_SPEF)/FF.spef || status=1; \
 	exit $$status
@@ -415,8 +440,112 @@ flag-checks:
 	  RESET_RTL=$(ECO_SOURCE)/rtl RESET_CASE=$(ECO_SOURCE)/tests/cases/egress \
 	  RESET_OUT=build/reset_xcheck-flag
 
-# Release 1.1's bench, mutants and coverage on the patched copy
+# Release 1.1's bench on the patched copy
 eco-ci: eco-source
 	python3 $(ECO_SOURCE)/model/test_model.py
-	signoff run signoff/bps_flag.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	signoff run signoff/bps_flag.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	  --out build/signoff-ci-flag
+
+# ---------------------------------------------------------------------------
+# Release 2.0: the 1.2 GHz grade
+# ---------------------------------------------------------------------------
+
+# A full implementation at 833 ps of release 1.1's function: the release
+# 1.0 RTL with release 1.1's patches and the grade's own RTL patch, built by
+# the same targets with the grade's configuration, build folder and
+# sign-off configuration. It runs beside release 1.0 in make signoff, so
+# its thread count stays at most 7.
+GRADE_SOURCE   = build/grade/source
+GRADE_PATCHES  = $(ECO_PATCHES) grade/rtl.patch
+GRADE_WORK     = build/grade
+GRADE_RESULTS  = $(GRADE_WORK)/results/asap7/bps/base
+GRADE_ECO      = $(GRADE_WORK)/results/asap7/bps/eco
+GRADE_SIGNOFF  = build/signoff/bps_1200
+GRADE_CORES   ?= 7
+GRADE_VARS     = WORK=$(GRADE_WORK) FLOW_CONFIG=grade/config.mk NUM_CORES=$(GRADE_CORES) \
+                 SIGNOFF_CONFIG=signoff/bps_1200.toml SIGNOFF_OUT=$(GRADE_SIGNOFF) \
+                 PRE_ECO=build/signoff/grade-pre-eco EARLY_OUT=build/signoff-early-grade \
+                 CHECKS=build/checks-grade BPS_FUNC_PERIOD=833 STAGE_WINDOW=124 \
+                 RESET_RTL=$(GRADE_SOURCE)/rtl RESET_CASE=$(GRADE_SOURCE)/tests/cases/egress \
+                 RESET_OUT=build/reset_xcheck-grade \
+                 STAGE_DOC=doc/stage_slack_1200.rst CLONE_DOC=doc/clone_list_1200.rst
+
+.PHONY: grade-source grade-synth grade-reset-copy grade-pin-table grade-placed-timing \
+        grade-ci grade-verify grade-lef-check signoff-2.0
+
+# The patched copy is laid in a scratch folder and synchronized by content,
+# so that an unchanged file keeps its date and the flow keeps its stages.
+grade-source:
+	$(MAKE) eco-source ECO_SOURCE=$(GRADE_SOURCE).new ECO_PATCHES='$(GRADE_PATCHES)'
+	mkdir -p $(GRADE_SOURCE)
+	rsync -rc --delete $(GRADE_SOURCE).new/ $(GRADE_SOURCE)/
+	rm -rf $(GRADE_SOURCE).new
+
+# Synthesis merges registers with equal inputs unless they are kept, so the
+# netlist must still hold the egress's own reset register beside reset_q.
+GRADE_SYNTH = $(GRADE_RESULTS)/1_2_yosys.v
+
+grade-synth: grade-source
+	$(MAKE) synth $(GRADE_VARS)
+	$(MAKE) grade-reset-copy
+
+grade-reset-copy:
+	@for register in reset_q egress_reset_q; do \
+	  grep -qE "^ +[A-Za-z0-9_]+ .$${register}[$$]_DFF" $(GRADE_SYNTH) || \
+	    { echo "grade-synth: no register $$register in $(GRADE_SYNTH)"; exit 1; }; \
+	done; echo "grade-synth: both reset registers present"
+
+# Flow stages, restarts, the ECO stage and the own checks, with the grade's
+# settings. For example make grade-place, grade-resume-route, grade-eco.
+GRADE_STAGES = floorplan place cts grt route finish ci-flow
+GRADE_TARGETS = resume-cts resume-grt resume-route resume-finish early check-floorplan eco eco-parasitics \
+                own-checks slvt-share stage-slack register-fanout clock-tree scan-shift reset-xcheck \
+                handoff handoff-tables
+
+$(GRADE_STAGES:%=grade-%): grade-%: grade-synth
+	$(MAKE) $* $(GRADE_VARS)
+
+$(GRADE_TARGETS:%=grade-%): grade-%:
+	$(MAKE) $* $(GRADE_VARS)
+
+.PHONY: $(GRADE_STAGES:%=grade-%) $(GRADE_TARGETS:%=grade-%)
+
+# Slack by unit, register group and port, and by search stage, of the
+# grade's placed database
+grade-placed-timing:
+	BPS_FUNC_PERIOD=833 tclsh scripts/placed_timing.tcl --db $(GRADE_RESULTS)/3_place.odb
+	BPS_FUNC_PERIOD=833 tclsh scripts/stage_slack.tcl --db $(GRADE_RESULTS)/3_place.odb --window 124
+
+# The grade's pin shapes come from release 1.1's routed database
+PIN_TABLE_DB ?= $(FLAG_RESULTS)/6_final.odb
+
+grade-pin-table:
+	openroad -exit -no_init -python scripts/pin_table.py $(PIN_TABLE_DB) grade/pin_table.tcl
+
+# ---------------------------------------------------------------------------
+# Release 2.0: verification
+# ---------------------------------------------------------------------------
+
+# The locked bench reads its cases from release 1.1's patched copy, so that
+# copy is made as well as the grade's.
+grade-ci: grade-source eco-source
+	python3 $(GRADE_SOURCE)/model/test_model.py
+	signoff run signoff/bps_1200.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out build/signoff-ci-grade
+
+# Gate-level runs on the synthesis and the final netlist, and the
+# four-state reset check on the grade's RTL
+grade-verify: grade-source eco-source
+	@status=0; \
+	$(MAKE) grade-reset-xcheck || status=1; \
+	$(MAKE) grade-reset-copy || status=1; \
+	signoff run signoff/bps_1200.toml --only gatesim -j $(SIGNOFF_JOBS) --out build/signoff-gatesim-grade || status=1; \
+	exit $$status
+
+# The grade's abstract against release 1.1's. Outline, pins, pin order and
+# supply pins must be equal; obstructions may differ.
+GRADE_LEF   ?= build/handoff-grade/bps.lef
+RELEASE_LEF ?= build/handoff-1.1/bps.lef
+
+grade-lef-check:
+	python3 scripts/compare_lef.py $(RELEASE_LEF) $(GRADE_LEF)

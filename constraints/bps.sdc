@@ -24,7 +24,16 @@ if {$bps_mode ni {func shift}} {
 # Clock clk
 # ---------------------------------------------------------------------------
 
-set bps_period [dict get {func 888 shift 10000} $bps_mode]
+# The functional period is 888 ps, or the grade's BPS_FUNC_PERIOD (833 ps
+# for 1.2 GHz), from sign-off's mode variables or the flow's environment.
+if {[info exists ::BPS_FUNC_PERIOD]} {
+  set bps_func_period $::BPS_FUNC_PERIOD
+} elseif {[info exists ::env(BPS_FUNC_PERIOD)]} {
+  set bps_func_period $::env(BPS_FUNC_PERIOD)
+} else {
+  set bps_func_period 888
+}
+set bps_period [dict get [list func $bps_func_period shift 10000] $bps_mode]
 
 create_clock -name clk -period $bps_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]

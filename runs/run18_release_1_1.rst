@@ -156,3 +156,69 @@ repository)::
                  levels, faults
 
 Not run: a repeat of the flag ECO at another thread count.
+
+Clock slew at the typical corner
+================================
+
+Sign-off's worst clock-pin slew at TT rose from 32.4 ps in release 1.0 to
+35.6 ps in release 1.1, against the 60 ps limit. The two figures come from
+different leaf nets. Release 1.0's worst pin is ``ingress.commit_entry[0]``
+on ``clknet_4_10__leaf_ingress.write_clk``, a BUFx12 driving seven loads up
+to 52 um away over 80.7 um of wire, and it reads 32.41 ps in both releases.
+Release 1.1's worst pin is the new register ``search.active_saturated`` on
+``clknet_leaf_53_clk_regs`` at 35.57 ps. Outside the three leaf nets that
+gained a register, no register's clock-pin slew moved by more than 1.1 ps.
+
+The rise comes from wire, not from load. The flag ECO places each new
+register at the gate that drives its data input and clocks it from the leaf
+net of the nearest register of its group. ``search.active_saturated`` stands
+at (119.4, 97.7) um, 56 um from its leaf buffer at (154.6, 118.5) um, so
+the leaf's routed wire grew from 17.2 to 70.3 um and its wire capacitance
+from 2.54 to 12.89 fF, while the added clock pin is 0.49 fF. The buffer's
+output slew rose from 12.7 to 18.3 ps, its ten other registers now see 18.4
+to 20.5 ps, and the far register sees 35.6 ps. ``search.pending_saturated``
+lies 39 um from its leaf buffer and reaches 26.0 ps. The two accumulator
+flags lie about 10 um from theirs and reach 14.8 ps.
+
+The trace ran openroad (two threads) on each release's final database with
+the TT Liberty, sign-off's typical-corner parasitics of that release, and
+``constraints/bps.sdc`` and ``constraints/bps_scan.sdc`` in the functional
+mode with the clock tree built. Its register clock-pin slews equal
+sign-off's to 0.01 ps. For the worst leaf of release 1.1::
+
+    leaf clknet_leaf_53_clk_regs
+      driver      clkbuf_leaf_53_clk_regs/Y (BUFx12_ASAP7_75t_SL), input slew 27.20 ps
+      sinks       12
+      slew        driver 18.29 ps, worst sink 35.57 ps at search.active_saturated$_DFFE_PP_/CLK
+     Pin capacitance: 4.6587-6.0739
+     Wire capacitance: 12.8884
+
+Every leaf buffer in the table is a BUFx12_ASAP7_75t_SL. The table gives
+each leaf net at TT in both releases: its loads, pin and wire capacitance
+(fF, the larger of rise and fall), routed length (um) from the database,
+and the slew at the buffer's output and at the worst sink (ps).
+
+=====================================  =======  =====  =======  ========  ======  ======  ======
+Leaf net                               Release  Loads  Pin cap  Wire cap  Length  Driver  Sink
+=====================================  =======  =====  =======  ========  ======  ======  ======
+clknet_leaf_53_clk_regs                1.0      11     5.58     2.54      17.2    12.70   13.20
+clknet_leaf_53_clk_regs                1.1      12     6.07     12.89     70.3    18.29   35.57
+clknet_leaf_10_clk_regs                1.0      13     6.52     2.04      13.8    13.13   13.30
+clknet_leaf_10_clk_regs                1.1      14     7.01     7.66      51.2    16.21   26.02
+clknet_leaf_22_accumulator.word_clk    1.0      12     5.90     2.98      15.4    12.72   12.97
+clknet_leaf_22_accumulator.word_clk    1.1      14     6.88     4.93      23.0    14.33   14.80
+clknet_4_10__leaf_ingress.write_clk    1.0      7      3.62     9.74      80.7    13.94   32.41
+clknet_4_10__leaf_ingress.write_clk    1.1      7      3.62     9.74      80.7    13.94   32.41
+=====================================  =======  =====  =======  ========  ======  ======  ======
+
+In release 1.1 the worst sink of each of the first three nets is its new
+register (``search.active_saturated``, ``search.pending_saturated`` and
+``accumulator.saturated_q[1]``). Every net but
+``clknet_leaf_22_accumulator.word_clk`` counts a dummy load inverter
+from clock tree synthesis among its loads.
+
+Not checked: the slow and fast corners' clock-pin slews were not traced,
+and clocking the two search flags from a nearer leaf of the same tree
+(``clkbuf_leaf_50_clk_regs`` lies 10.6 um from ``search.active_saturated``,
+``clkbuf_leaf_84_clk_regs`` 10.3 um from ``search.pending_saturated``) was
+not tried. The ECO script is unchanged.

@@ -27,10 +27,15 @@ def check(item, passed, detail):
     print(f"{'PASS' if passed else 'FAIL'}  {item:<34} {detail}")
 
 
+# A configuration that includes another takes its settings first
 def settings(path):
     values = {}
     with open(path) as config:
         for line in config:
+            included = re.match(r"\s*include\s+(\S+)\s*$", line)
+            if included:
+                values.update(settings(included.group(1)))
+                continue
             found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if found:
                 values[found.group(1)] = found.group(2).replace("$$", "$")

@@ -25,6 +25,11 @@ set margin     $::env(CORE_MARGIN)
 set core_area   [expr {$cell_area / $::env(BPS_UTILIZATION)}]
 set core_width  [expr {sqrt($core_area * $::env(BPS_ASPECT))}]
 set core_height [expr {$core_width / $::env(BPS_ASPECT)}]
+
+# The 1.2 GHz grade keeps the released outline, so its core size is given
+if {[info exists ::env(BPS_CORE_SIZE)] && $::env(BPS_CORE_SIZE) ne ""} {
+  lassign $::env(BPS_CORE_SIZE) core_width core_height
+}
 set core_width  [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin}]

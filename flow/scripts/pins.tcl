@@ -2,6 +2,12 @@
 # pins.tcl : port edges and clock pin
 # ===========================================================================
 
+# The 1.2 GHz grade takes every pin shape of the released block
+if {[info exists ::env(BPS_PIN_TABLE)] && $::env(BPS_PIN_TABLE) ne ""} {
+  source $::env(BPS_PIN_TABLE)
+  return
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
