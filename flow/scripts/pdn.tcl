@@ -39,8 +39,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # The SRAM supply pins are M4 rails across the whole macro. M5 straps cross
 # each SRAM and join those rails to the core's M6.
+set sram_halo {2 2 2 2}
+
+# pdngen ends a core strap one M5 spacing short of an SRAM grid's halo. With
+# a 2 um halo the outermost rail below the north row and above the south row
+# gets no strap over each SRAM's width and is fed only from its ends. A
+# 1.5 um halo above and below lets the band's straps reach that rail. At
+# 1 um they run on to the M6 strap inside the north halo, where pdngen
+# places no via (PDN-0110).
+if {[info exists ::env(BPS_CHANNEL_STRAPS)] && $::env(BPS_CHANNEL_STRAPS) == 1} {
+  set sram_halo {2 1.5 2 1.5}
+}
+
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram7_64x256 fakeram_256x64} -halo {2 2 2 2}
+  -cells {fakeram7_64x256 fakeram_256x64} -halo $sram_halo
 
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 
