@@ -40,8 +40,11 @@ SPEF        ``bps_slow.spef``,  extracted parasitics, one extraction for       s
             ``bps_fast.spef``   each corner with the same rules
 SDC         ``bps_func.sdc``,   constraints as read in each mode with the      func, shift
             ``bps_shift.sdc``   tree built, every figure resolved
-Liberty     ``bps_slow.lib``,   timing model of the ports, functional mode     slow, fast
-            ``bps_fast.lib``
+Liberty     ``bps_slow.lib``,   timing model of the ports, functional mode,    slow, fast
+            ``bps_fast.lib``    with the latest delays, and a second library
+                                for min paths with each clocked output's
+                                earliest delay, ``bps_slow_early.lib`` and
+                                ``bps_fast_early.lib``
 ==========  ==================  =============================================  ================
 
 1.1 Checks
@@ -113,16 +116,43 @@ netlists    ``bps.v`` has no supply pins and no taps, fillers or decaps.
 
 Each Liberty view is written in a session that loads one corner, from the
 functional SDC without its ``set_driving_cell`` lines, because the model
-writer counts a port's driving cell into every arc from that port. The
-table compares four figures of one input and one output path, with a port
-delay of 0 against ``clk``. The setup and hold figures are the time before
-and after the clock edge at the ``clk`` pin at which ``srs_valid`` must be
-stable, and the output figures are the delay from that edge to
-``rsp_valid`` with its 5 fF load. Times are in ps. Model is the Liberty
-view in a timing run of its own. Block, bare is the routed block with the
-model's conditions, without the driving cells and the derates. Block,
-signed is the block with the shipped SDC, as sign-off times it. Difference
-is the model's figure less the signed block's.
+writer counts a port's driving cell into every arc from that port, and
+without its derates, which the writer sets aside anyway. The writer gives
+each clocked output one arc, with its latest delay. Each corner therefore
+has a second library of the same cell, ``bps_slow_early.lib`` or
+``bps_fast_early.lib``. It differs from the first only in its name, its
+comment and the delay tables of the clocked outputs, which hold their
+earliest delays. The top reads the first library for max paths and the
+second for min paths, as in this example for the slow corner::
+
+   read_liberty -corner slow -max bps_slow.lib
+   read_liberty -corner slow -min bps_slow_early.lib
+
+One file cannot carry both delays for OpenSTA. Of two timing groups
+between the same pins it uses only the first, and the installed version
+(OpenROAD 26Q2) does not read the ``retaining_rise`` and ``retaining_fall``
+tables. A top that reads only the first library times its min paths from
+the block's outputs with their latest delays, so its hold checks at the
+receivers are optimistic, for ``rsp_valid`` by 116 ps at the slow corner
+and 72 ps at the fast corner.
+
+Each earliest table is the latest table of the same output moved down so
+that, at the port's load in the SDC, it gives the block's earliest arrival
+at the port. That arrival is timed on the routed database with its
+extracted parasitics and without derates. The table therefore keeps the
+writer's dependence on the load and is exact at the load of the SDC.
+
+The table compares four figures of one input and one output path, with a
+port delay of 0 against ``clk``. They come from the views that ``make
+handoff`` writes from run 18's release 1.1 database. The setup and hold
+figures are the time before and after the clock edge at the ``clk`` pin at
+which ``srs_valid`` must be stable, and the output figures are the delay
+from that edge to ``rsp_valid`` with its 5 fF load. Times are in ps. Model
+is the two Liberty views of the corner in a timing run of their own. Block,
+bare is the routed block with the model's conditions, without the driving
+cells and the derates. Block, signed is the block with the shipped SDC, as
+sign-off times it. Difference is the model's figure less the signed
+block's.
 
 ======  ==================================  ========  ==============  ==============  ===========
 Corner  Figure                                 Model     Block, bare   Block, signed   Difference
@@ -130,26 +160,22 @@ Corner  Figure                                 Model     Block, bare   Block, si
 slow    ``srs_valid`` setup                     -3.5            -3.5            23.9        -27.4
 slow    ``srs_valid`` hold                     103.3           103.3           129.8        -26.5
 slow    ``clk`` to ``rsp_valid``, latest       600.8           602.0           638.3        -37.5
-slow    ``clk`` to ``rsp_valid``, earliest     600.4           484.3           464.9        135.5
-fast    ``srs_valid`` setup                    -54.7           -54.7           -38.6        -16.1
+slow    ``clk`` to ``rsp_valid``, earliest     484.5           484.5           465.1         19.4
+fast    ``srs_valid`` setup                    -54.6           -54.6           -38.6        -16.0
 fast    ``srs_valid`` hold                     108.8           108.8           124.3        -15.5
-fast    ``clk`` to ``rsp_valid``, latest       383.3           384.4           406.7        -23.4
-fast    ``clk`` to ``rsp_valid``, earliest     370.5           298.5           286.0         84.5
+fast    ``clk`` to ``rsp_valid``, latest       383.4           384.4           406.8        -23.4
+fast    ``clk`` to ``rsp_valid``, earliest     298.6           298.6           286.1         12.5
 ======  ==================================  ========  ==============  ==============  ===========
 
-The model equals the bare block within 1.2 ps, except for the earliest
-output delay. Against the signed block the model is optimistic in every
-figure. Its setup and hold times at ``srs_valid`` are 27.4 ps and 26.5 ps
-smaller at the slow corner and 16.1 ps and 15.5 ps smaller at the fast
-corner, and its latest output delay is 37.5 ps and 23.4 ps earlier. These
-differences are those of the 5% derates and of the ``BUFx2_ASAP7_75t_L``
-drivers on ``clk`` and ``srs_valid``, which the model leaves out and the
-top applies with its own constraints. The model's earliest output delay
-comes from the same arc as its latest, so it lies 116 ps after the bare
-block's earliest at the slow corner and 72 ps at the fast corner, and
-135.5 ps and 84.5 ps after the signed block's. Hold at a receiver of the
-block's outputs must therefore be checked on the block's netlist and SPEF
-in flat timing, or with the earliest figures of this table.
+The model equals the bare block within 1.2 ps in every figure, and its
+earliest output delays equal the bare block's. Against the signed block
+the model is optimistic in every figure. Its setup and hold times at
+``srs_valid`` are 27.4 ps and 26.5 ps smaller at the slow corner and
+16.0 ps and 15.5 ps smaller at the fast corner. Its latest output delay is
+37.5 ps and 23.4 ps earlier, and its earliest output delay is 19.4 ps and
+12.5 ps later. These differences are those of the 5% derates and of the
+``BUFx2_ASAP7_75t_L`` drivers on ``clk`` and ``srs_valid``, which the model
+leaves out and the top applies with its own constraints.
 
 1.4 Release 1.1 views
 ---------------------

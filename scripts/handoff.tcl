@@ -28,6 +28,19 @@ proc microns {value} {
   regsub {\.?0+$} [format %.3f [expr {$value / 1000.0}]] ""
 }
 
+# Liberty table lookup along one axis, extrapolated past its ends
+proc table_value {axis values load} {
+  set last [expr {[llength $axis] - 1}]
+  set upper 1
+  while {$upper < $last && [lindex $axis $upper] < $load} {
+    incr upper
+  }
+  set lower [expr {$upper - 1}]
+  lassign [lrange $axis $lower $upper] x1 x2
+  lassign [lrange $values $lower $upper] y1 y2
+  expr {$y1 + ($y2 - $y1) * ($load - $x1) / ($x2 - $x1)}
+}
+
 # ---------------------------------------------------------------------------
 # Abstract
 # ---------------------------------------------------------------------------
@@ -265,9 +278,18 @@ if {$view eq "constraints"} {
 # model takes the slow delays at every corner. The model is written from the
 # functional constraints less set_driving_cell, because write_timing_model
 # counts a port's driving cell into every arc from that port. It sets the
-# port delays, loads and derates aside by itself.
+# port delays and loads aside by itself, and the derates are left out, as
+# the writer would set them aside too.
+#
+# The writer gives a clocked output one arc, with its latest delay, and
+# OpenSTA keeps only the first of two arcs between the same pins and reads
+# no retaining tables. So each output's earliest delay goes into a second
+# library of the same cell (bps_slow_early.lib beside bps_slow.lib), which
+# the top reads with read_liberty -min and this one with -max.
 if {$view eq "model"} {
   set corner [dict get {SS slow FF fast} $::env(HANDOFF_CORNER)]
+  set early_output [file rootname $output]_early.lib
+  file delete $early_output
   read_libraries $::env(HANDOFF_CORNER)
   read_design $database
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -276,7 +298,8 @@ if {$view eq "model"} {
   set channel [open $::env(HANDOFF_SDC)]
   set constraints [read $channel]
   close $channel
-  set undriven [join [lsearch -all -inline -not -glob [split $constraints \n] set_driving_cell*] \n]
+  set undriven [join [lsearch -all -inline -not -regexp [split $constraints \n] \
+    {^(set_driving_cell|set_timing_derate)}] \n]
   set undriven_file $output.sdc
   set channel [open $undriven_file w]
   puts $channel $undriven
@@ -298,9 +321,118 @@ if {$view eq "model"} {
   if {![regsub {\n(\s*)area : [0-9.]+\s*;?\s*\n} $model "\n\\1area : $outline ;\n" model]} {
     give_up "no area in the written model"
   }
+  if {[regexp {timing_type : combinational} $model]} {
+    give_up "the model has a combinational arc, whose earliest delay would be its latest"
+  }
+
+  # Earliest arrival at every output. The writer sets the port loads aside
+  # and puts them back, and after a port load changes, OpenSTA's incremental
+  # update on SPEF parasitics does not reach the figures of a fresh session.
+  # So the parasitics are read again first.
+  read_spef $::env(HANDOFF_SPEF)
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      set path [lindex [find_timing_paths -${edge}_to $port -path_delay min] 0]
+      if {$path ne ""} {
+        set arrival([get_full_name $port],$edge) [sta::time_sta_ui [$path data_arrival_time]]
+      }
+    }
+  }
+
+  # Clocked outputs, with their pin capacitance and delay tables
+  set outputs [dict create]
+  set pin ""
+  set table ""
+  foreach line [split $model \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set direction ""
+      set capacitance 0.0
+    }
+    regexp {^\s*direction : (\w+)\s*;} $line -> direction
+    regexp {^\s*capacitance : ([0-9.]+)\s*;} $line -> capacitance
+    if {$pin ne "" && $direction eq "output" && [regexp {timing_type : rising_edge\s*;} $line]} {
+      dict set outputs $pin capacitance $capacitance
+    }
+    if {[dict exists $outputs $pin] && [regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
+      continue
+    }
+    if {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> numbers]} {
+      dict set outputs $pin ${table}_axis [split [string map {" " ""} $numbers] ,]
+    } elseif {$table ne "" && [regexp {^\s*values\("([^"]+)"\)} $line -> numbers]} {
+      dict set outputs $pin $table [split [string map {" " ""} $numbers] ,]
+      set table ""
+    }
+  }
+  if {![dict size $outputs]} {
+    give_up "no clocked output in the written model"
+  }
+
+  # Port loads of the functional constraints
+  set loads [dict create]
+  foreach line [split $constraints \n] {
+    if {[regexp {^set_load -pin_load (\S+) \[get_ports \{([^\}]+)\}\]} $line -> load port]} {
+      dict set loads $port $load
+    }
+  }
+
+  # Each output's earliest table is its latest table moved down to the
+  # block's earliest arrival at the port's own load, so it keeps the
+  # writer's load slope
+  dict for {pin data} $outputs {
+    set load [expr {[dict exists $loads $pin] ? [dict get $loads $pin] : 0.0}]
+    set total [expr {$load + [dict get $data capacitance]}]
+    foreach edge {rise fall} {
+      if {![dict exists $data $edge] || ![dict exists $data ${edge}_axis]} {
+        give_up "no cell_$edge table at $pin"
+      }
+      if {![info exists arrival($pin,$edge)]} {
+        give_up "no earliest $edge path to $pin"
+      }
+      set latest [table_value [dict get $data ${edge}_axis] [dict get $data $edge] $total]
+      set shift [expr {$latest - $arrival($pin,$edge)}]
+      if {$shift < 0} {
+        give_up [format "earliest $edge arrival at $pin is %.1f ps after the model's latest" [expr {-$shift}]]
+      }
+      set earliest($pin,$edge) [lmap value [dict get $data $edge] {format %.5f [expr {$value - $shift}]}]
+    }
+  }
+
+  # The earliest library is the model with each clocked output's delay
+  # values replaced
+  set early_model ""
+  set replaced 0
+  set table ""
+  set pin ""
+  foreach line [split [string trimright $model \n] \n] {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[dict exists $outputs $pin] && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+      set table $edge
+    } elseif {$table ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
+      set line "${indent}values(\"[join $earliest($pin,$table) ,]\");"
+      set table ""
+      incr replaced
+    }
+    append early_model $line\n
+  }
+  if {$replaced != 2 * [dict size $outputs]} {
+    give_up "$replaced delay tables replaced for [dict size $outputs] clocked outputs"
+  }
+
+  set late_comment  "Ozona-BPS timing model, $corner corner, latest delays (read_liberty -max)"
+  set early_comment "Ozona-BPS timing model, $corner corner, earliest output delays (read_liberty -min)"
+  if {![regsub {\n(\s*)comment\s*:[^\n]*\n} $model "\n\\1comment : \"$late_comment\";\n" model]
+      || ![regsub {\n(\s*)comment\s*:[^\n]*\n} $early_model "\n\\1comment : \"$early_comment\";\n" early_model]
+      || ![regsub "^library \\(bps_$corner\\)" $early_model "library (bps_${corner}_early)" early_model]} {
+    give_up "no library name or comment in the written model"
+  }
+
   set channel [open $output w]
   puts -nonewline $channel $model
   close $channel
+  set channel [open $early_output w]
+  puts -nonewline $channel $early_model
+  close $channel
+  puts "handoff: wrote $early_output, [dict size $outputs] clocked outputs"
 }
 
 # ---------------------------------------------------------------------------

@@ -399,11 +399,17 @@ if {$check eq "model_block"} {
   verdict "block figures at the $corner corner: $figures"
 }
 
-# The model alone in a wrapper, as the top would see it
+# The model alone in a wrapper, as the top would see it, with the latest
+# library for max paths and the earliest for min paths
 if {$check eq "model_view"} {
   read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
   read_lef $folder/bps.lef
-  read_liberty $folder/bps_$corner.lib
+  foreach {delay library} [list max $folder/bps_$corner.lib min $folder/bps_${corner}_early.lib] {
+    if {![file isfile $library]} {
+      give_up "$library not found"
+    }
+    read_liberty -$delay $library
+  }
   set wrapper $report/model_${corner}_top.v
   set channel [open $wrapper w]
   puts $channel "module bps_model_top (clk, srs_valid, rsp_valid);"
@@ -429,9 +435,7 @@ if {$check eq "model_view"} {
   verdict "model figures at the $corner corner: $figures"
 }
 
-# Table of both, and the model held to the block timed as it was modelled.
-# write_timing_model gives a clocked output only its latest delay, so the
-# earliest clk to rsp_valid is shown but not judged.
+# Table of both, and the model held to the block timed as it was modelled
 if {$check eq "model_compare"} {
   set names {
     input_setup  "``srs_valid`` setup"
@@ -451,7 +455,7 @@ if {$check eq "model_compare"} {
       set modelled [dict get $figures $corner block modelled_$name]
       set signed   [dict get $figures $corner block signed_$name]
       lappend rows [list $corner $label $model $modelled $signed [format %.1f [expr {$model - $signed}]]]
-      if {$name ne "output_early" && abs($model - $modelled) > 2.0} {
+      if {abs($model - $modelled) > 2.0} {
         fail "$corner $name: model $model ps, block without driver and derates $modelled ps"
       }
     }
