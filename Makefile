@@ -194,7 +194,8 @@ HANDOFF_DB       = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS      = $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_REPORTS  = $(HANDOFF)/reports
 HANDOFF_VIEWS    = bps.gds bps.lef bps.v bps_lvs.v bps_slow.spef bps_fast.spef \
-                   bps_func.sdc bps_shift.sdc bps_slow.lib bps_fast.lib
+                   bps_func.sdc bps_shift.sdc bps_slow.lib bps_fast.lib \
+                   bps_slow_early.lib bps_fast_early.lib
 HANDOFF_ENV      = FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(HANDOFF_DB) HANDOFF=$(HANDOFF) \
                    HANDOFF_REPORTS=$(HANDOFF_REPORTS) \
                    HANDOFF_SPEF_SLOW=$(HANDOFF)/bps_slow.spef HANDOFF_SPEF_FAST=$(HANDOFF)/bps_fast.spef
@@ -338,10 +339,27 @@ SIGNOFF_ARGS ?=
 
 # Both releases: release 1.0 from the RTL, then release 1.1 from release
 # 1.0's database and sign-off parasitics.
+# The grade runs beside release 1.0 up to its global route. A detailed
+# route of the whole die peaks near 26 GB, so the grade's starts only after
+# release 1.1's ECO route has ended, while release 1.1's sign-off runs.
+GRADE_LOG = build/signoff-grade
+
 signoff:
-	@status=0; \
+	@status=0; mkdir -p $(GRADE_LOG); \
+	( $(MAKE) grade-grt > $(GRADE_LOG)/grt.log 2>&1; echo $$? > $(GRADE_LOG)/grt.status ) & \
 	$(MAKE) signoff-1.0 || status=1; \
-	$(MAKE) signoff-1.1 || status=1; \
+	$(MAKE) eco-synth || status=1; \
+	$(MAKE) flag-eco || status=1; \
+	wait; \
+	test "$$(cat $(GRADE_LOG)/grt.status)" = 0 || { echo "grade: global route failed"; status=1; }; \
+	( $(MAKE) signoff-2.0 > $(GRADE_LOG)/signoff.log 2>&1; echo $$? > $(GRADE_LOG)/signoff.status ) & \
+	$(MAKE) flag-signoff || status=1; \
+	$(MAKE) flag-checks || status=1; \
+	$(MAKE) handoff HANDOFF=build/handoff-1.1 HANDOFF_RESULTS=$(FLAG_RESULTS) || status=1; \
+	wait; \
+	tail -n 40 $(GRADE_LOG)/signoff.log; \
+	test "$$(cat $(GRADE_LOG)/signoff.status)" = 0 || { echo "grade: sign-off failed"; status=1; }; \
+	$(MAKE) grade-lef-check || status=1; \
 	exit $$status
 
 signoff-1.0: finish
@@ -549,3 +567,15 @@ RELEASE_LEF ?= build/handoff-1.1/bps.lef
 
 grade-lef-check:
 	python3 scripts/compare_lef.py $(RELEASE_LEF) $(GRADE_LEF)
+
+# The grade from its global route: detailed route, the ECO stage on the
+# routed database, sign-off and the own checks, and the hand-off views
+signoff-2.0:
+	@status=0; \
+	$(MAKE) grade-finish || status=1; \
+	$(MAKE) grade-eco || status=1; \
+	signoff run signoff/bps_1200.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF) || status=1; \
+	$(MAKE) grade-own-checks SPEF=$(GRADE_SIGNOFF)/parasitics/SS.spef \
+	  SPEF_SLOW=$(GRADE_SIGNOFF)/parasitics/SS.spef SPEF_FAST=$(GRADE_SIGNOFF)/parasitics/FF.spef || status=1; \
+	$(MAKE) grade-handoff HANDOFF=build/handoff-grade || status=1; \
+	exit $$status
