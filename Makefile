@@ -474,7 +474,7 @@ eco-ci: eco-source
 # sign-off configuration. It runs beside release 1.0 in make signoff, so
 # its thread count stays at most 7.
 GRADE_SOURCE   = build/grade/source
-GRADE_PATCHES  = $(ECO_PATCHES) grade/rtl.patch
+GRADE_PATCHES  = $(ECO_PATCHES) grade/rtl.patch grade/accumulator.patch grade/ingress.patch
 GRADE_WORK     = build/grade
 GRADE_RESULTS  = $(GRADE_WORK)/results/asap7/bps/base
 GRADE_ECO      = $(GRADE_WORK)/results/asap7/bps/eco

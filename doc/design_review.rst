@@ -209,7 +209,93 @@ budgets. E1 to E4 are its findings.
      - both assertions in every bench run; mutants of the patched copy in
        CI
 
-3 Status
+3 Release 2.0: the 1.2 GHz grade
+================================
+
+The grade (specification, section 18) was reviewed once by reading the
+plan against the requirements and release 1.1's specification,
+integration notes, constraints and run records. G1 to G4 are its findings.
+Each RTL change of the grade was then reviewed once, by reading the
+requirements, the plan and the change alone, before it entered a flow run.
+C1 to C3 are those findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - One ``make signoff`` that routes release 1.0 and the grade side by
+       side needs two whole-die detailed routes of about 26 GB each on a
+       47 GB machine.
+     - high
+     - The grade runs beside release 1.0 up to its global route at
+       7 threads, and routes only after release 1.1's ECO route has ended.
+     - ``make signoff`` (the order is in its recipe); the clean-checkout
+       record of each route's start, end and peak memory
+   * - G2
+     - Release 1.1's ``rsp_valid`` leaves the clock pin 360.5 ps after the
+       mean arrival at the slow corner, against 336 ps at 833 ps, because
+       its gate waits on ``reset_q`` at the west edge.
+     - high
+     - The egress has its own copy of the reset register, loaded from
+       ``rst_n`` like ``reset_q`` and placed by the placer beside its loads,
+       which keeps the one-cycle reset lag.
+     - sign-off port budgets; test=reset, test=latency and test=egress on
+       the RTL and both netlists; ``make grade-reset-copy``
+   * - G3
+     - Sign-off feeds every M7 strap along its length, so the M7 and V7
+       drop of about 0.44% at 5.34 mW comes on top of its figure, and
+       release 1.1's 2.39% would rise past the block's 3%.
+     - high
+     - Sign-off's figure is held to 2.5%. The SRAM grid's halo is 1.5 um
+       above and below each SRAM, so the band's M5 straps reach the rails
+       at the SRAM halos, which were fed only from their ends.
+     - sign-off ``ir`` at 2.5%; the integration notes' IR table
+   * - G4
+     - 15% of 833 ps is 124.95 ps, and a window of 125 ps would pass a
+       spread that the requirement fails.
+     - low
+     - The window is 124 ps, rounded down as 133 ps was.
+     - ``make grade-stage-slack`` (``--window 124``)
+   * - C1
+     - The keep attribute on the new register's declaration stays on the
+       wire, and synthesis merges the two reset registers, since both load
+       ``~rst_n``. The egress is then fed from the west edge again.
+     - high
+     - Both ``always_ff`` blocks carry keep, and the flow fails unless the
+       synthesized netlist holds both registers.
+     - ``make grade-reset-copy``, seen to fail on the merged netlist
+   * - C2
+     - The accumulator's early lane decode kept eight imaginary selects
+       whose even bits are always zero, so eight RTL registers have no
+       function and synthesis removes them.
+     - low
+     - The imaginary pick and hit registers have one bit per lane pair.
+     - assertion ``lane_selects_match`` in every bench run; sign-off
+       ``rtl`` and ``equiv``
+   * - C3
+     - The front end's byte flags make each status counter a different
+       state machine from release 1.1's. A combinational comparison
+       treats the flags as free and finds count 0 with flag 0 set
+       incrementing to 0x101. The locked bench reaches a byte carry only
+       after 256 increments, so a flag stuck at 0 survives it, and an
+       assertion written with the same function as the flags passes a
+       mutant of that function.
+     - medium
+     - A sequential proof of each changed module against release 1.1's,
+       by induction with the flags' invariant. The assertion
+       ``counter_flags_match`` spells out each byte's AND. The RTL and
+       its assertions are read by the flow's own front end (Icarus reads
+       a copy without assertions), so the assertion form is unchanged.
+     - ``make grade-proof``; assertion ``counter_flags_match`` in every
+       bench run
+
+4 Status
 ========
 
 The testbench runs, the egress assertions and the floorplan check run in CI

@@ -103,10 +103,11 @@ SDC         The port budgets refer to the clock pin of one register, the one
 Liberty     The models cover the functional mode only (``scan_en`` held at 0),
             so the scan ports have no shift timing. They carry no derates and no
             driving cell, and their setup and hold values are scalars, with no
-            dependence on the input slew. A clocked output carries only its
-            latest delay, so hold at the top against an output is optimistic
-            by the amount given in section 1.3. The supplies are plain pins
-            without timing. The area is the outline's.
+            dependence on the input slew. A clocked output's earliest delay
+            is in the second library of its corner (``bps_slow_early.lib``,
+            ``bps_fast_early.lib``), which the top reads for min paths
+            (section 1.3). The supplies are plain pins without timing. The
+            area is the outline's.
 netlists    ``bps.v`` has no supply pins and no taps, fillers or decaps.
             ``bps_lvs.v`` has both, and serves LVS only.
 ==========  ==========================================================================

@@ -835,3 +835,102 @@ user's close and its selection (``test=reset``). Sign-off runs every run on
 the RTL and, through gate simulation, on the patched synthesis and the ECO
 netlist. CI runs the patched model's self-checks and sign-off's bench,
 coverage and mutants on the patched copy.
+
+18 Release 2.0: the 1.2 GHz grade
+=================================
+
+Release 2.0 is a second implementation of release 1.1 at 1.2 GHz, for the
+SoC's faster bin, in which the block and its two neighbours run from one
+root at 833 ps (1.2 GHz rounded down to the picosecond). Every response
+word, the 737-cycle port-visible latency, the 8-cycle search latency, the
+528-cycle rate and every reset behaviour are release 1.1's. The grade is
+built from RTL through its own synthesis, floorplan, placement, clock tree,
+routing and closure, and drops into release 1.1's place on the die.
+Releases 1.0 and 1.1 stay as they are, and ``make`` still rebuilds both.
+
+18.1 What is fixed
+------------------
+
+The table gives the grade's figures beside release 1.1's. A target that
+the table does not name is release 1.1's, as sections 7 to 14 give it.
+
+========================  =============================  =================================
+Item                      Release 1.1                    Release 2.0
+========================  =============================  =================================
+functional clock          888 ps                         833 ps
+scan shift                10 ns                          10 ns
+uncertainty, derates      27 / 8 ps, 5%, 10% on SRAMs    same
+port budgets              355 ps west, 445 ps east,      same, in ps, so 426 ps and 336 ps
+                          plus 25 ps, from the mean      remain inside
+                          clock arrival
+insertion, skew           350 ps, 80 ps; means 300 +-    same
+                          25 ps slow, 180 +- 25 ps fast
+stage balance             133 ps                         124 ps
+static IR drop            3% per rail                    sign-off's figure at most 2.5%
+SRAM power for IR         5.0 / 3.0 mW                   5.34 / 3.2 mW
+outline, pins             208.012 x 149.80 um            the same outline, pins, pin order
+                                                         and supply pins
+========================  =============================  =================================
+
+18.2 RTL
+--------
+
+The grade's RTL is release 1.1's with three patches, applied in this order
+by ``make grade-source``. Each keeps every cycle at the ports and adds no
+stage. Each was reviewed once (Ozona-BPS design review, section 3).
+
+=============================  ============================================================
+Patch                          Change
+=============================  ============================================================
+``grade/rtl.patch``            the egress takes its own copy of the reset register,
+                               ``egress_reset_q``, loaded from ``rst_n`` like
+                               ``reset_q``, so that ``rsp_valid`` does not wait on a wire
+                               from the west edge
+``grade/accumulator.patch``    S4's lane selects are decoded in S3 into one-hot pick and
+                               hit registers on the datapath clock, so that the
+                               saturating add starts from registers rather than from the
+                               slot bits' buffer tree
+``grade/ingress.patch``        each status counter keeps a registered flag per low byte,
+                               set while that byte is all ones, and an increment ripples
+                               through one byte at most
+=============================  ============================================================
+
+Both reset registers carry keep, and ``make grade-reset-copy`` fails unless
+the synthesized netlist holds both. The invariants of the second and third
+patches are the RTL assertions ``lane_selects_match`` and
+``counter_flags_match``, which every bench run checks.
+
+18.3 Threshold voltage plan
+---------------------------
+
+Synthesis maps at 833 ps with LVT, RVT and SLVT, and chooses RVT for most
+cells. After the floorplan, ``grade/vt_plan.tcl`` makes every RVT cell LVT,
+returns the first tree stage's registers and their fan-in cones to RVT,
+and makes the register groups below SLVT with their fan-in cones. The plan
+stops the flow if SLVT exceeds 28% of the cells, which leaves 4% of the 32%
+for repair.
+
+=============================  ========================================================
+Groups                         Reason
+=============================  ========================================================
+SLVT: accumulator word         the saturating add, its clamp and the saturation flags
+register and flags
+SLVT: front end counters       the three 32-bit status counters' increments
+SLVT: lane operands, tree 2,   the normalize, tree 2 and final-add stages and the
+final add, best pair           running-best compare
+SLVT: egress credits, count    the ``rsp_ready`` port paths
+RVT: tree 1                    160 ps faster than the worst stage with LVT, against the
+                               124 ps balance window
+=============================  ========================================================
+
+18.4 Floorplan and power grid
+-----------------------------
+
+The core size is release 1.0's (``BPS_CORE_SIZE``), and every signal pin
+takes the layer, position and size of release 1.1's
+(``grade/pin_table.tcl``, written by ``scripts/pin_table.py`` from release
+1.1's database). The SRAMs take release 1.1's positions and orientations.
+
+The SRAM grid's halo is 1.5 um above and below each SRAM, in place of
+2 um, so that the band's M5 straps reach the outermost rails at the north
+and south SRAM halos, which were fed only from straps 43 um apart.

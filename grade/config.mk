@@ -54,3 +54,9 @@ export BPS_SLVT_GROUPS        = accumulator.acc_wdata* accumulator.saturated_q* 
                                 search.g_lane*.lane_unit.metric* search.best_* \
                                 egress.credits* egress.count*
 export BPS_SLVT_PLAN_LIMIT    = 28
+
+# The first tree stage had 160 ps more slack than the worst stage at the
+# first placement with this plan, against the 124 ps balance window, so its
+# groups and their partial-product logic go back to RVT.
+export BPS_RVT_GROUPS         = search.g_lane*.lane_unit.partial_sum* search.g_lane*.lane_unit.row_reduce* \
+                                search.g_lane*.lane_unit.column_reduce* search.g_lane*.lane_unit.valid_reduce*

@@ -41,63 +41,83 @@ foreach inst [$vt_block getInsts] {
 utl::info FLW 940 "vt_plan: $vt_lvt RVT cells swapped to LVT"
 
 # ---------------------------------------------------------------------------
-# SLVT by register group
+# Register groups and their fan-in cones
 # ---------------------------------------------------------------------------
 
-# Each entry of BPS_SLVT_GROUPS is a register name pattern. The registers
-# that match, and the logic of their fan-in cones back to the previous
-# registers, are swapped to SLVT.
-set vt_targets {}
-foreach inst [$vt_block getInsts] {
-  if {![[$inst getMaster] isSequential]} continue
-  foreach pattern $::env(BPS_SLVT_GROUPS) {
-    if {[string match $pattern [$inst getName]]} {
-      lappend vt_targets $inst
-      break
-    }
-  }
-}
-
-set vt_cone [dict create]
-set vt_pending {}
-foreach inst $vt_targets {
-  dict set vt_cone [$inst getName] $inst
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend vt_pending [$iterm getNet]
-    }
-  }
-}
-set vt_seen [dict create]
-while {[llength $vt_pending]} {
-  set net [lindex $vt_pending end]
-  set vt_pending [lreplace $vt_pending end end]
-  if {[dict exists $vt_seen [$net getName]]} continue
-  dict set vt_seen [$net getName] 1
-  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[vt_is_stop $driver] || [dict exists $vt_cone [$driver getName]]} continue
-    dict set vt_cone [$driver getName] $driver
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend vt_pending [$input getNet]
+# The registers that match any of the name patterns, and the logic of their
+# fan-in cones back to the previous registers
+proc vt_cone {patterns} {
+  set block [ord::get_db_block]
+  set cone [dict create]
+  set pending {}
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        incr registers
+        dict set cone [$inst getName] $inst
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pending [$iterm getNet]
+          }
+        }
+        break
       }
     }
   }
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lreplace $pending end end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[vt_is_stop $driver] || [dict exists $cone [$driver getName]]} continue
+      dict set cone [$driver getName] $driver
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return [list $registers $cone]
 }
 
-set vt_slvt 0
-dict for {name inst} $vt_cone {
-  set master [$inst getMaster]
-  if {[string match *_ASAP7_75t_SL [$master getName]]} continue
-  set twin [vt_twin $master SL]
-  if {$twin ne ""} {
-    $inst swapMaster $twin
-    incr vt_slvt
+proc vt_swap_cone {cone flavor} {
+  set swapped 0
+  dict for {name inst} $cone {
+    set master [$inst getMaster]
+    if {[string match *_ASAP7_75t_$flavor [$master getName]]} continue
+    set twin [vt_twin $master $flavor]
+    if {$twin ne ""} {
+      $inst swapMaster $twin
+      incr swapped
+    }
   }
+  return $swapped
 }
+
+# ---------------------------------------------------------------------------
+# RVT on the fastest stage
+# ---------------------------------------------------------------------------
+
+# A stage much faster than the others breaks the stage balance as surely as
+# a slow one, so the groups of BPS_RVT_GROUPS go back to RVT.
+lassign [vt_cone $::env(BPS_RVT_GROUPS)] vt_registers vt_recovered
+set vt_rvt [vt_swap_cone $vt_recovered R]
+utl::info FLW 943 "vt_plan: $vt_registers registers in the RVT groups, $vt_rvt cells swapped to RVT"
+
+# ---------------------------------------------------------------------------
+# SLVT by register group
+# ---------------------------------------------------------------------------
+
+lassign [vt_cone $::env(BPS_SLVT_GROUPS)] vt_registers vt_critical
+set vt_slvt [vt_swap_cone $vt_critical SL]
 
 # ---------------------------------------------------------------------------
 # Share
@@ -115,7 +135,7 @@ foreach inst [$vt_block getInsts] {
 }
 set vt_share [expr {100.0 * $vt_slvt_cells / $vt_cells}]
 utl::info FLW 941 [format "vt_plan: %d registers in the SLVT groups, %d cells swapped to SLVT, %d of %d cells SLVT (%.2f%%)" \
-  [llength $vt_targets] $vt_slvt $vt_slvt_cells $vt_cells $vt_share]
+  $vt_registers $vt_slvt $vt_slvt_cells $vt_cells $vt_share]
 if {$vt_share > $::env(BPS_SLVT_PLAN_LIMIT)} {
   utl::error FLW 942 [format "vt_plan: SLVT share %.2f%% is over the plan's %s%%" $vt_share $::env(BPS_SLVT_PLAN_LIMIT)]
 }
