@@ -578,4 +578,28 @@ signoff-2.0:
 	$(MAKE) grade-own-checks SPEF=$(GRADE_SIGNOFF)/parasitics/SS.spef \
 	  SPEF_SLOW=$(GRADE_SIGNOFF)/parasitics/SS.spef SPEF_FAST=$(GRADE_SIGNOFF)/parasitics/FF.spef || status=1; \
 	$(MAKE) grade-handoff HANDOFF=build/handoff-grade || status=1; \
+	$(MAKE) grade-proof || status=1; \
 	exit $$status
+
+# Each changed module of the grade against release 1.1's, cycle by cycle
+# from reset, by k-induction. Both copies read the grade's package, so it
+# must equal release 1.1's.
+PROOF_RUN     = build/proof-run
+PROOF_MODULES = ingress accumulator
+
+.PHONY: grade-proof
+
+grade-proof: grade-source eco-source
+	cmp $(ECO_SOURCE)/rtl/bps_pkg.sv $(GRADE_SOURCE)/rtl/bps_pkg.sv
+	rm -rf $(PROOF_RUN)
+	mkdir -p $(PROOF_RUN)
+	@status=0; \
+	for module in $(PROOF_MODULES); do \
+	  RELEASE_RTL=$(ECO_SOURCE)/rtl GRADE_RTL=$(GRADE_SOURCE)/rtl \
+	    sby -f -d $(PROOF_RUN)/$$module grade/proof/$$module.sby > $(PROOF_RUN)/$$module.log 2>&1; \
+	  if grep -q '^PASS ' $(PROOF_RUN)/$$module/status 2>/dev/null; then \
+	    echo "grade-proof: $$module PASS"; \
+	  else \
+	    echo "grade-proof: $$module did not pass, see $(PROOF_RUN)/$$module.log"; status=1; \
+	  fi; \
+	done; exit $$status

@@ -276,8 +276,8 @@ C1 to C3 are those findings.
        function and synthesis removes them.
      - low
      - The imaginary pick and hit registers have one bit per lane pair.
-     - assertion ``lane_selects_match`` in every bench run; sign-off
-       ``rtl`` and ``equiv``
+     - assertion ``lane_selects_match`` in every bench run;
+       ``make grade-proof``; sign-off ``rtl`` and ``equiv``
    * - C3
      - The front end's byte flags make each status counter a different
        state machine from release 1.1's. A combinational comparison

@@ -900,6 +900,20 @@ the synthesized netlist holds both. The invariants of the second and third
 patches are the RTL assertions ``lane_selects_match`` and
 ``counter_flags_match``, which every bench run checks.
 
+``make grade-proof`` proves each changed module against release 1.1's by
+k-induction (SymbiYosys), cycle by cycle from a reset in the first cycle,
+with every input free, ``scan_en`` included. The front end's nine outputs
+and its 25 shared registers are equal in every cycle. The accumulator's
+outputs are equal in every cycle, with one exception that the proof
+states: its new select registers have no reset, so a write of the word
+register or a flag before the first datapath clock edge (in the reset
+cycle, or with ``scan_en`` high) takes undefined values in both releases.
+The proof therefore compares the word register's lanes and the flags
+once both copies have written the same value, and does not show that the
+context store never stores such a word. In the functional mode, after a
+reset, the word register and the flags are written only on an entry that
+loaded the selects.
+
 18.3 Threshold voltage plan
 ---------------------------
 
