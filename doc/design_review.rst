@@ -308,3 +308,12 @@ resized, ``frozen``, ``equiv`` and ``rtl`` passed, and the flag cases
 passed on the RTL and, through gate simulation, on the patched synthesis
 and the ECO netlist. Runs 14 and 18 each give SIGNOFF PASS (their
 records).
+
+G2 to G4 and C1 to C3 are covered as listed on run 20's database of the
+grade: sign-off's port budgets, ``ir`` at 2.5%, ``rtl`` and ``equiv``
+passed, ``rsp_valid`` leaves with at least 161 ps of its budget, the
+stage slack check with its 124 ps window passed, ``make grade-reset-copy``
+and ``make grade-proof`` passed, and the locked bench with its assertions
+passed on the grade's RTL, synthesis and final netlist. G1 is in
+``make signoff``'s recipe, and the clean-checkout run that would record
+each route's time and memory has not run yet.

@@ -371,3 +371,136 @@ Chains   Length  Output
 
 ``scan_en`` must be held low in operation, and the scan ports then take the
 west edge's 355 ps budget.
+
+8 Release 2.0: the 1.2 GHz grade
+================================
+
+Release 2.0 runs ``clk`` at 833 ps and replaces release 1.1 in the same
+place on the die. Its ports, port budgets, reset and scan behaviour are
+release 1.1's, and sections 2, 5, 6 and 7 hold for it but for the chain
+lengths below. The figures in this section come from run 20's database.
+
+8.1 Views
+---------
+
+``make grade-handoff HANDOFF=build/handoff-grade`` writes and checks the
+grade's views, and every check of section 1.1 passed. The table gives
+which views differ from release 1.1's, compared file by file.
+
+==========  ===========  ====================================================================
+View        Differs      Reason
+==========  ===========  ====================================================================
+LEF         no           the file is identical: outline, pins, pin order, supply straps and
+                         obstructions are release 1.1's
+GDS         yes          a new implementation, with the SRAMs in release 1.1's places
+netlists    yes          a new synthesis, 67,335 cells in ``bps.v``
+SPEF        yes          a new routing, 484 mm of wire
+SDC         yes          the functional period is 833 ps; the budgets are release 1.1's
+Liberty     yes          the grade's timing, in the latest and earliest libraries
+==========  ===========  ====================================================================
+
+Read back on the grade's database, the functional SDC gives a worst setup
+slack of 6.2 ps and a worst hold slack of 19.4 ps at the slow corner, and
+150.0 ps and 2.7 ps at the fast corner, as with the project's
+constraints.
+
+8.2 Timing model
+----------------
+
+The table compares the grade's model with its block as section 1.3 does
+for release 1.1. The model equals the bare block within 1.5 ps. The
+grade's ``rsp_valid`` leaves 467.6 ps after the clock edge at the ``clk``
+pin at the slow corner, signed, against 638.3 ps in release 1.1, because
+the egress has its own reset register.
+
+======  ==================================  ========  ==============  ==============  ===========
+Corner  Figure                                 Model     Block, bare   Block, signed   Difference
+======  ==================================  ========  ==============  ==============  ===========
+slow    ``srs_valid`` setup                     46.7            46.7            77.3        -30.6
+slow    ``srs_valid`` hold                      49.7            49.7            79.6        -29.9
+slow    ``clk`` to ``rsp_valid``, latest       437.9           439.4           467.6        -29.7
+slow    ``clk`` to ``rsp_valid``, earliest     413.1           413.1           397.3         15.8
+fast    ``srs_valid`` setup                    -41.6           -41.6           -23.5        -18.1
+fast    ``srs_valid`` hold                      95.9            95.9           113.5        -17.6
+fast    ``clk`` to ``rsp_valid``, latest       263.2           264.4           280.8        -17.6
+fast    ``clk`` to ``rsp_valid``, earliest     249.8           249.8           239.8         10.0
+======  ==================================  ========  ==============  ==============  ===========
+
+8.3 Power grid and IR drop
+--------------------------
+
+The grade has the supply pins of release 1.1. Its SRAMs are taken at
+5.34 mW for each fakeram7_64x256 and 3.2 mW for the fakeram_256x64, and
+sign-off's figure must stay at or below 2.5% on each rail.
+
+The grade's grid differs from release 1.1's in one place. Each band strap
+over the width of a context SRAM is carried on to the outermost rail at
+that SRAM's halo and joined to it by a via stack from M2 to M5, so that no
+rail stretch between the SRAM rows is fed from its ends alone. The flow
+setting ``BPS_CHANNEL_STRAPS`` does this by taking the SRAM grid's halo
+above and below each SRAM from 2 um to 1.5 um, and the pins and every
+other strap are unchanged. The 28 lengthened straps are given below.
+
+=====  ===========  =====  ================================  ================
+Net    Rail y (um)  Count  West edge x (um)                  Strap end y (um)
+=====  ===========  =====  ================================  ================
+VSS    98.820       14     56.292 + 5.4 k, 115.692 + 5.4 k   98.843
+VDD    51.030       14     56.484 + 5.4 k, 115.884 + 5.4 k   51.007
+=====  ===========  =====  ================================  ================
+
+The index k runs from 0 to 6. The VSS rail lies below the north SRAM row,
+and the VDD rail lies above the south SRAM row. Each stretch of 43 um is
+now fed every 5.4 um. Sign-off's figures for run 20 are given below with
+the worst point of each rail, at 56.9 mW in the workload.
+
+=====  ========  =========  ================  ======================================
+Rail   Drop (%)  Drop (mV)  Worst point (um)  Instance
+=====  ========  =========  ================  ======================================
+VSS    0.65      4.57       74.906, 123.936   context 0, SRAM 0 (supply pin)
+VDD    0.65      4.55       10.412, 126.816   input buffer (supply pin)
+=====  ========  =========  ================  ======================================
+
+The M7 and V7 share is recomputed below at 5.34 mW, in the manner of
+section 3. The SRAM draws 7.63 mA at 0.70 V, shared by three straps of
+each net over 46.8 um, so each strap carries 54.3 uA/um. At 0.737 ohm/um
+the drop midway between two M8 crossings p apart is j r p^2 / 8. A
+crossing feeds j p, and a V7 array of 8 cuts at 8.2 ohm each has
+1.025 ohm. The share for the two M8 pitches is given below.
+
+======  ========  ===============  ===============  ================
+p (um)  Crossing  M7 strap         V7 array         Share
+======  ========  ===============  ===============  ================
+20      1.09 mA   2.00 mV (0.29%)  1.11 mV (0.16%)  3.12 mV (0.45%)
+40      2.17 mA   8.01 mV (1.14%)  2.23 mV (0.32%)  10.24 mV (1.46%)
+======  ========  ===============  ===============  ================
+
+With M8 straps 20 um apart the block's 3% (21 mV) leaves sign-off's figure
+at most 17.9 mV, or 2.55%, and the grade's limit of 2.5% keeps 0.4 mV of
+that in hand. The grade's 0.65% and the share of 0.45% give about 1.1% in
+all. Sign-off's analysis also loads each SRAM with its own Liberty power,
+about 3.4 mW at 1.2 GHz. Counted in, each fakeram7_64x256 draws 8.74 mW and
+the share at 20 um is 5.10 mV (0.73%), which still leaves the grade at
+about 1.4%. These are estimates from the sign-off figures, not a
+measurement.
+
+8.4 Clock
+---------
+
+The agreed means of section 4 hold for the grade. Its measured figures,
+with sign-off's extracted parasitics, are given below. The mean is over
+the register clock pins, and the insertion and skew include the five SRAM
+clock pins.
+
+======  =============  ===============  ==========  ==========  ========
+Corner  Agreed mean    Window           Measured    Insertion   Skew
+======  =============  ===============  ==========  ==========  ========
+slow    300 +- 25 ps   275 to 325 ps    281.8 ps    325.3 ps    70.8 ps
+fast    180 +- 25 ps   155 to 205 ps    186.7 ps    227.6 ps    61.7 ps
+======  =============  ===============  ==========  ==========  ========
+
+8.5 Scan
+--------
+
+The grade's chains follow from its final netlist. Chains 0, 2, 4 and 6
+have 1,246 flip-flops and are not inverted, and chains 1, 3, 5 and 7 have
+1,247 and are inverted.

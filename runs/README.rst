@@ -33,6 +33,8 @@ run16  3       release 1.1          1.5         0          4.2         0        
 run17  3       flag ECO, sign-off   17.2        0          4.2         0          0      9,729
 run18  3       release 1.0          17.2        0          4.2         0          0      9,725
 run18  3       release 1.1          17.2        0          4.2         0          0      9,729
+run19  3       grade, clock tree    -37.5       -2,573     n/a         n/a        n/a    n/a
+run20  3       grade, sign-off      6.2         0          2.7         0          0      9,605
 =====  ======  ===================  ==========  =========  ==========  =========  =====  =========
 
 For runs 01 and 02, hold is the flow's fast-corner figure before any hold
@@ -80,3 +82,10 @@ netlist).
 wrote the same ones), and its rows for ``bps_flag`` from run 18's sign-off
 of release 1.1 (run 17's sign-off of the same database wrote the same
 ones). Sign-off's ``record`` check compares later runs with it.
+
+Runs 19 and 20 are the 1.2 GHz grade, at 833 ps. Run 19's figures are
+``scripts/placed_timing.tcl``'s at the slow corner on its clock-tree
+database, with parasitics estimated from placement; its hold and routing
+were not read. Run 20's are sign-off's on its ECO database, as from run 06
+on; it ran stage by stage in a development build folder, not as one
+``make signoff``.
