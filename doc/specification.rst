@@ -948,3 +948,17 @@ takes the layer, position and size of release 1.1's
 The SRAM grid's halo is 1.5 um above and below each SRAM, in place of
 2 um, so that the band's M5 straps reach the outermost rails at the north
 and south SRAM halos, which were fed only from straps 43 um apart.
+
+18.5 Results
+------------
+
+Run 20 built the grade in a development build folder, and its sign-off
+configuration gave SIGNOFF PASS on that database with every own check
+passing. The worst setup slack is +6.2 ps at the slow corner, on the
+vector register's operand select in the accumulator, and the worst hold
+slack +2.7 ps at the fast corner. The search stages lie within 88.6 ps of
+each other, SLVT is 20.8% of the cells, the static drop is 0.65% on each
+rail, and the workload draws 56.9 mW. The tree's insertion is 325.3 ps
+with 70.8 ps of skew at the slow corner and 227.6 ps with 61.7 ps at the
+fast corner, with means of 281.8 ps and 186.7 ps. The hand-off LEF is
+identical to release 1.1's.

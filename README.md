@@ -62,8 +62,8 @@ release 1.1's from run 18 and release 2.0's from run 20.
 | Clock insertion, skew (SRAMs counted) | at most 350 ps, 80 ps | 329.5, 62.6 ps slow; 225.8, 53.5 ps fast | 329.6, 62.6 ps slow; 225.8, 53.5 ps fast | 325.3, 70.8 ps slow; 227.6, 61.7 ps fast |
 | Mean insertion window | 300 +- 25 ps slow, 180 +- 25 ps fast | 277.6, 182.2 ps | 277.8, 182.4 ps | 281.8, 186.7 ps |
 | SLVT share | at most 32% | 8.74% | 8.74% | 20.79% |
-| Stage balance | within 133 / 124 ps | spread 82.1 ps | spread 81.9 ps (`doc/stage_slack.rst`) | spread 88.6 ps |
-| Search-register fanout | at most 24 | 24 at most | 24 at most (`doc/clone_list.rst`) | 24 at most |
+| Stage balance | within 133 / 124 ps | spread 82.1 ps | spread 81.9 ps (`doc/stage_slack.rst`) | spread 88.6 ps (`doc/stage_slack_1200.rst`) |
+| Search-register fanout | at most 24 | 24 at most | 24 at most (`doc/clone_list.rst`) | 24 at most (`doc/clone_list_1200.rst`) |
 | Static IR drop | at most 3% / sign-off's figure 2.5% per rail | 2.35% (VSS), 1.44% (VDD) | 2.39% (VSS), 1.44% (VDD) | 0.65% (VSS), 0.65% (VDD) |
 | DRC, LVS | clean | 0 judged, LVS pass | 0 judged, LVS pass | 0 judged, LVS pass |
 | Antennas | clean | not judged: the kit has no antenna rules | not judged | not judged |
