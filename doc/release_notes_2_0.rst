@@ -63,6 +63,8 @@ own checks on run 20's database          floorplan, SLVT 20.79%, stage spread 88
                                          24 at most, clock tree, scan shift, four-state reset
 ``scripts/compare_lef.py``               the grade's LEF against release 1.1's: equal outline,
                                          218 pins in the same order, equal pin shapes
+``signoff run --release`` on the same     SIGNOFF PASS, 30 checks passed, the record check with
+database                                 the rows of the run above
 ``make grade-proof``                     both changed modules equal to release 1.1's
 ``make ci`` on a clean clone             passed in 16 minutes
 =======================================  ========================================================

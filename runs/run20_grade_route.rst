@@ -134,5 +134,39 @@ fast    227.6 ps    61.7 ps   186.7  180 +- 25
 supply pin shape equal. ``make grade-proof`` passed for the front end and
 the accumulator.
 
+``signoff run signoff/bps_1200.toml --release`` on the same database, with
+the rows just recorded, gave::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS bps_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.0 unchanged
+=====================
+
+The grade changed four files that release 1.0 also reads: the constraints
+(the period from ``BPS_FUNC_PERIOD``), the floorplan (the core size from
+``BPS_CORE_SIZE``), the pin script (the pin table from ``BPS_PIN_TABLE``)
+and the power grid (the SRAM halo with ``BPS_CHANNEL_STRAPS``), each behind
+a variable that only the grade sets. ``make place WORK=build/bps-check
+NUM_CORES=8`` at commit 8f8744f built release 1.0 through detailed
+placement, and every stage database has the checksum of run 18's (the
+flow's log, first 20 hex digits of the SHA-1):
+
+=======================  ======================  ======================
+Stage                    Run 18                  Commit 8f8744f
+=======================  ======================  ======================
+1_synth                  a00c42be6d2a3622961c    a00c42be6d2a3622961c
+2_1_floorplan            a0ee585d1e3d3a818cd5    a0ee585d1e3d3a818cd5
+2_4_floorplan_pdn        bf276c0ad17aa5f47015    bf276c0ad17aa5f47015
+3_1_place_gp_skip_io     ee42ba038938d574364e    ee42ba038938d574364e
+3_2_place_iop            329192f9ca8fdb298b14    329192f9ca8fdb298b14
+3_3_place_gp             98a2a575bee482c7a0f9    98a2a575bee482c7a0f9
+3_4_place_resized        f56ad527dc00402418fd    f56ad527dc00402418fd
+3_5_place_dp             de447c63fd5615e97ab0    de447c63fd5615e97ab0
+=======================  ======================  ======================
+
+The later stages of release 1.0 read none of the changed files but the
+constraints, whose period is unchanged when the variable is unset.
+
 Not run in this record: the clean-checkout ``make signoff`` of all three
-releases, and sign-off's ``--release`` run on this database.
+releases, which also rebuilds release 1.0 to its final MD5 sums.

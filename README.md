@@ -22,10 +22,11 @@ plan and a changed power grid. `make` still rebuilds releases 1.0 and 1.1.
 Release 2.0 is **not signed off yet**. Run 20 built it stage by stage in a
 development build folder from commit b9265c2's flow inputs, and its
 sign-off configuration (`signoff/bps_1200.toml`) gave SIGNOFF PASS with 29
-checks passed, with `signoff/pending` empty and every own check passing
-(`runs/run20_grade_route.rst`). The clean-checkout `make signoff` that
-rebuilds all three releases, and the `--release` run on the grade, have not
-run. The grade's figures below come from run 20. Release notes are in
+checks passed, with `signoff/pending` empty and every own check passing,
+and its `--release` run on that database, with the recorded rows, gave
+SIGNOFF PASS with 30 (`runs/run20_grade_route.rst`). The clean-checkout
+`make signoff` that rebuilds all three releases has not run. The grade's
+figures below come from run 20. Release notes are in
 `doc/release_notes.rst` (1.0), `doc/release_notes_1_1.rst` and
 `doc/release_notes_2_0.rst`.
 
@@ -94,9 +95,10 @@ Closed:
   coverage of the grade's RTL, the proofs, the threshold-voltage plan, the
   pin table and outline, the channel straps (G3), its flow configuration,
   sign-off configuration and ECO stage, and `make signoff`'s order (G1).
-- Release 2.0 results in run 20: SIGNOFF PASS on `bps_1200`, every own
-  check, the LEF comparison, the grade's rows of `runs/signoff.csv`, its
-  hand-off views, stage slack table and clone list, and the layout picture.
+- Release 2.0 results in run 20: SIGNOFF PASS on `bps_1200` and on its
+  `--release` run, every own check, the LEF comparison, the grade's rows of
+  `runs/signoff.csv`, its hand-off views, stage slack table and clone list,
+  and the layout picture.
 - Hand-off: each timing model now carries its outputs' earliest delays in a
   second library per corner (integration notes, section 1.3), regenerated
   for release 1.1 from run 18's database.
@@ -107,11 +109,12 @@ Closed:
 Open:
 - The clean-checkout `make signoff` of all three releases has not run. It
   is the run that signs release 2.0 off, confirms that releases 1.0 and
-  1.1 still rebuild to their MD5 sums after this release's guarded changes
-  to shared scripts (`constraints/bps.sdc`, `flow/scripts/floorplan.tcl`,
-  `pins.tcl`, `pdn.tcl`), and records each route's time and peak memory
-  for G1. It should take about five hours.
-- `signoff run signoff/bps_1200.toml --release` has not run.
+  1.1 still rebuild to their final MD5 sums after this release's guarded
+  changes to shared scripts (`constraints/bps.sdc`,
+  `flow/scripts/floorplan.tcl`, `pins.tcl`, `pdn.tcl`; release 1.0's
+  stage databases through detailed placement already equal run 18's), and
+  records each route's time and peak memory for G1. It should take about
+  five hours.
 
 Weak points, not misses:
 - The grade's setup margin is +6.2 ps and its hold margin +2.7 ps. The
