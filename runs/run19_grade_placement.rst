@@ -41,20 +41,20 @@ Placement C is B after clock tree synthesis and the post-tree repair, with
 the clock propagated and its wires estimated on M5, as the flow estimates
 them. The table gives the worst slack of each endpoint group.
 
-==========================  ======  ======  ======
-Group (ps)                  A       B       C
-==========================  ======  ======  ======
-accumulator word register   -181.9  -55.0   -37.1
-accumulator (flags)         -197.9  -53.7   -37.5
-front end                   -57.9   -70.1   -34.0
-pair aligner                -8.9    51.6    30.3
-search lanes                -102.5  18.9    -12.9
-best pair                   -45.6   62.1    46.6
-egress, ``rsp_ready``       -30.5   32.9    -3.1
-east outputs, ``rsp_valid`` 73.0    89.0    84.3
-west inputs                 246.7   254.8   111.1
-TNS                         -43,120 -7,594  -2,573
-==========================  ======  ======  ======
+=============================  =======  =======  =======
+Group (ps)                     A        B        C
+=============================  =======  =======  =======
+accumulator word register      -181.9   -55.0    -37.1
+accumulator (flags)            -197.9   -53.7    -37.5
+front end                      -57.9    -70.1    -34.0
+pair aligner                   -8.9     51.6     30.3
+search lanes                   -102.5   18.9     -12.9
+best pair                      -45.6    62.1     46.6
+egress, ``rsp_ready``          -30.5    32.9     -3.1
+east outputs, ``rsp_valid``    73.0     89.0     84.3
+west inputs                    246.7    254.8    111.1
+TNS                            -43,120  -7,594   -2,573
+=============================  =======  =======  =======
 
 The search stages read as follows (``stage_slack.tcl``, window 124 ps; at
 C with the platform's clock wire estimate, 51 ohm/um).

@@ -27,18 +27,18 @@ from ``scripts/placed_timing.tcl`` (parasitics estimated from placement,
 the tree's wires on M5), at global placement (GP), detailed placement
 (DP), after the tree and its repair (CTS) and after global route (GRT).
 
-==========================  ======  ======  ======  ======
-Group (ps)                  GP      DP      CTS     GRT
-==========================  ======  ======  ======  ======
-accumulator word register   27.7    29.6    15.6    26.2
-accumulator                 42.5    44.9    29.7    42.0
-front end                   98.3    96.0    25.7    25.6
-pair aligner                57.8    55.0    35.6    35.6
-search lanes                67.1    66.7    16.3    35.8
-best pair                   115.4   118.7   105.2   105.2
-egress, ``rsp_ready``       33.1    33.3    13.9    16.1
-east outputs, ``rsp_valid`` 145.1   145.2   160.4   161.7
-==========================  ======  ======  ======  ======
+=============================  ======  ======  ======  ======
+Group (ps)                     GP      DP      CTS     GRT
+=============================  ======  ======  ======  ======
+accumulator word register      27.7    29.6    15.6    26.2
+accumulator                    42.5    44.9    29.7    42.0
+front end                      98.3    96.0    25.7    25.6
+pair aligner                   57.8    55.0    35.6    35.6
+search lanes                   67.1    66.7    16.3    35.8
+best pair                      115.4   118.7   105.2   105.2
+egress, ``rsp_ready``          33.1    33.3    13.9    16.1
+east outputs, ``rsp_valid``    145.1   145.2   160.4   161.7
+=============================  ======  ======  ======  ======
 
 The accumulator and the front end, which run 19 left 37 and 34 ps short
 after the tree, now have 16 and 26 ps. The search stages spread 63.7 ps
