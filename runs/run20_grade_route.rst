@@ -140,6 +140,28 @@ the rows just recorded, gave::
     PASS  record       15 of 15 items passed, 0 s
     SIGNOFF PASS bps_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Checks seen to fail
+===================
+
+Each check that this release adds was run once on a bad input, outside the
+project, and failed as it should.
+
+================================  =========================================================
+Check                             Bad input and result
+================================  =========================================================
+``make grade-reset-copy``         run 19's first netlist, with the reset registers merged:
+                                  "no register reset_q"
+``grade/vt_plan.tcl``             a plan limit of 10% on the grade's floorplan: FLW-0942,
+                                  "SLVT share 23.89% is over the plan's 10%"
+``scripts/compare_lef.py``        release 1.1's LEF with one pin moved by one M4 track, with
+                                  two PIN blocks swapped, and with a VDD rectangle removed:
+                                  FAIL on the pin, the pin order and the supply pin
+``make grade-proof``              a byte flag taken from bit 0 only (counterexample at step
+                                  5), and a hit select decoded from the S4 slot (step 1)
+hand-off model check              an earliest ``rsp_valid`` delay 5 ps late in the slow
+                                  early library: ``model_compare`` fails on it
+================================  =========================================================
+
 Release 1.0 unchanged
 =====================
 
