@@ -84,14 +84,14 @@ placement with SLVT buffers and clock gates, a buffer beside each SRAM
 clock pin and clusters of 24 gave the figures below (trials without the
 repair after the tree, estimated parasitics).
 
-==============================  ==========  =========  ========
-Tree                            Insertion   Skew       Mean
-==============================  ==========  =========  ========
-run 06 as built                 435.3       100.5      362.0
-SLVT buffers and clock gates    376.9       79.3       314.3
-and a buffer per SRAM pin       367.3       64.0       313.2
-and clusters of 24 within 80 um 366.2       55.9       312.6
-==============================  ==========  =========  ========
+===============================  =========  =====  =====
+Tree                             Insertion  Skew   Mean
+===============================  =========  =====  =====
+run 06 as built                  435.3      100.5  362.0
+SLVT buffers and clock gates     376.9      79.3   314.3
+and a buffer per SRAM pin        367.3      64.0   313.2
+and clusters of 24 within 80 um  366.2      55.9   312.6
+===============================  =========  =====  =====
 
 A root buffer beside the clock pin was also tried, and raised the mean to
 373.3 ps, so it was dropped.

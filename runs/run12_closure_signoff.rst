@@ -34,14 +34,14 @@ The hold classes before repair, from the log of the tree step, are given
 below. Slack is at the fast corner, in ps, and an endpoint is counted when
 it lies below the 10 ps repair margin.
 
-=========================  ===============  ===============
-Class                      Run 09 placement  Run 12
-=========================  ===============  ===============
-SRAM inputs                611 (-55.0)      573 (-37.6)
-scan-in pins               2,362 (-41.9)    319 (-40.4)
-ports                      195 (-58.8)      214 (-53.0)
-register to register       70 (-13.1)       46 (-5.7)
-=========================  ===============  ===============
+====================  ================  ===========
+Class                 Run 09 placement  Run 12
+====================  ================  ===========
+SRAM inputs           611 (-55.0)       573 (-37.6)
+scan-in pins          2,362 (-41.9)     319 (-40.4)
+ports                 195 (-58.8)       214 (-53.0)
+register to register  70 (-13.1)        46 (-5.7)
+====================  ================  ===========
 
 After repair two endpoints remain below 10 ps (10.0 and 9.8 ps), none
 below zero.

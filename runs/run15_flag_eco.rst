@@ -100,22 +100,22 @@ except the four-state reset check, whose netlist writer left a bit-wise
 mux of the flag array that Icarus does not read; with the mux mapped to
 gates it passed on the patched RTL and, unchanged, on release 1.0's.
 
-=============================  ===========  ===========
-Figure                         Release 1.0  Attempt 3
-=============================  ===========  ===========
-setup slack (func, SS)         +17.2 ps     +1.5 ps
-hold slack (FF)                +4.2 ps      +4.2 ps
-clock slew (TT)                32.4 ps      36.7 ps
-insertion, skew (slow)         329.5, 62.6  329.6, 62.6
-mean insertion (slow, fast)    277.6, 182.2 277.8, 182.4
-static IR drop (VSS)           2.35%        2.39%
-power in the workload          53.0 mW      53.0 mW
-cells after routing            68,750       68,776
-stage spread                   82.1 ps      81.9 ps
-register fanout, most loads    24           24
-SLVT share                     8.74%        8.74%
-scan shift cycles              1,258        1,259
-=============================  ===========  ===========
+===========================  ============  ============
+Figure                       Release 1.0   Attempt 3
+===========================  ============  ============
+setup slack (func, SS)       +17.2 ps      +1.5 ps
+hold slack (FF)              +4.2 ps       +4.2 ps
+clock slew (TT)              32.4 ps       36.7 ps
+insertion, skew (slow)       329.5, 62.6   329.6, 62.6
+mean insertion (slow, fast)  277.6, 182.2  277.8, 182.4
+static IR drop (VSS)         2.35%         2.39%
+power in the workload        53.0 mW       53.0 mW
+cells after routing          68,750        68,776
+stage spread                 82.1 ps       81.9 ps
+register fanout, most loads  24            24
+SLVT share                   8.74%         8.74%
+scan shift cycles            1,258         1,259
+===========================  ============  ============
 
 Attempt 3's database is not the release: the AO221 change above follows
 it, and run 16 builds release 1.1 from a clean checkout.
