@@ -122,6 +122,18 @@ proc unbuffered_clock_pins {block} {
   return $direct
 }
 
+# Libraries, database and functional constraints at the slow corner, with
+# the clock propagated once the tree is built. Returns the block and
+# whether the tree is built.
+proc open_slow_functional {database} {
+  read_libraries SS
+  set block [read_design $database]
+  set tree_built [expr {[unbuffered_clock_pins $block] == 0}]
+  read_functional_constraints $tree_built
+  source /opt/orfs/flow/platforms/asap7/setRC.tcl
+  return [list $block $tree_built]
+}
+
 proc require_constraints {} {
   foreach sdc {constraints/bps.sdc constraints/bps_scan.sdc} {
     if {![file isfile $sdc]} {

@@ -41,12 +41,7 @@ require_constraints
 # Slow corner, functional mode
 # ---------------------------------------------------------------------------
 
-read_libraries SS
-set block [read_design $database]
-set tree_built [expr {[unbuffered_clock_pins $block] == 0}]
-read_functional_constraints $tree_built
-
-source /opt/orfs/flow/platforms/asap7/setRC.tcl
+lassign [open_slow_functional $database] block tree_built
 set parasitics [read_parasitics $spef]
 
 # ---------------------------------------------------------------------------
