@@ -35,6 +35,7 @@ run18  3       release 1.0          17.2        0          4.2         0        
 run18  3       release 1.1          17.2        0          4.2         0          0      9,729
 run19  3       grade, clock tree    -37.5       -2,573     n/a         n/a        n/a    n/a
 run20  3       grade, sign-off      6.2         0          2.7         0          0      9,605
+run21  3       grade, clean clone   n/a         n/a        n/a         0          n/a    n/a
 =====  ======  ===================  ==========  =========  ==========  =========  =====  =========
 
 For runs 01 and 02, hold is the flow's fast-corner figure before any hold
@@ -89,3 +90,5 @@ database, with parasitics estimated from placement; its hold and routing
 were not read. Run 20's are sign-off's on its ECO database, as from run 06
 on; it ran stage by stage in a development build folder, not as one
 ``make signoff``.
+Run 21 rebuilt the grade in a clean clone; its stage databases equal run
+20's, and its own figures were not read.

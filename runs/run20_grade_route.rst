@@ -8,8 +8,10 @@ Run 20: the 1.2 GHz grade from RTL to sign-off
 
 Run 20 built the grade from its synthesis to GDS with the three RTL
 patches, the threshold-voltage plan with tree 1 in RVT, and the channel
-straps (commit b9265c2's flow inputs; the later commits of this run change
-only an assertion's text, proofs and documents). It ran in the development
+straps, from commit b9265c2's flow inputs. Its synthesis read the front
+end's patch just before the assertion ``counter_flags_match`` was written
+out byte by byte, which synthesis does not read; the later commits change
+proofs, checks and documents. It ran in the development
 build folder, at 7 threads, stage by stage: ``make grade-grt``, then
 ``make grade-finish``, then ``make signoff-2.0``, which runs the grade's
 ECO stage, sign-off with ``--record``, the own checks, the hand-off views
