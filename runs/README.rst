@@ -35,7 +35,7 @@ run18  3       release 1.0          17.2        0          4.2         0        
 run18  3       release 1.1          17.2        0          4.2         0          0      9,729
 run19  3       grade, clock tree    -37.5       -2,573     n/a         n/a        n/a    n/a
 run20  3       grade, sign-off      6.2         0          2.7         0          0      9,605
-run21  3       grade, clean clone   n/a         n/a        n/a         0          n/a    n/a
+run21  3       grade, routed clone  n/a         n/a        n/a         0          n/a    n/a
 =====  ======  ===================  ==========  =========  ==========  =========  =====  =========
 
 For runs 01 and 02, hold is the flow's fast-corner figure before any hold

@@ -26,7 +26,8 @@ checks passed, with `signoff/pending` empty and every own check passing,
 and its `--release` run on that database, with the recorded rows, gave
 SIGNOFF PASS with 30 (`runs/run20_grade_route.rst`). Run 21 rebuilt the
 grade in a clean clone of commit a48342e, and every stage database through
-global route equals run 20's (`runs/run21_grade_clean_clone.rst`). The
+the routed and filled one equals run 20's
+(`runs/run21_grade_clean_clone.rst`). The
 clean-checkout `make signoff` that rebuilds all three releases has not
 run. The grade's figures below come from run 20. Release notes are in
 `doc/release_notes.rst` (1.0), `doc/release_notes_1_1.rst` and
