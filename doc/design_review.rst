@@ -315,5 +315,9 @@ passed, ``rsp_valid`` leaves with at least 161 ps of its budget, the
 stage slack check with its 124 ps window passed, ``make grade-reset-copy``
 and ``make grade-proof`` passed, and the locked bench with its assertions
 passed on the grade's RTL, synthesis and final netlist. G1 is in
-``make signoff``'s recipe, and the clean-checkout run that would record
-each route's time and memory has not run yet.
+``make signoff``'s recipe, and run 22, its clean-checkout run, followed
+it: no two detailed routes overlapped. Release 1.0's whole-die route took
+48 minutes at 25.7 GB at its peak, the grade's 46 minutes at 25.4 GB,
+and each of the three incremental ECO routes 13 minutes at 26.3 to 27.5
+GB; the machine's used memory peaked at 31.4 GB, while the grade routed
+beside release 1.1's sign-off (run 22 record).

@@ -378,7 +378,9 @@ west edge's 355 ps budget.
 Release 2.0 runs ``clk`` at 833 ps and replaces release 1.1 in the same
 place on the die. Its ports, port budgets, reset and scan behaviour are
 release 1.1's, and sections 2, 5, 6 and 7 hold for it but for the chain
-lengths below. The figures in this section come from run 20's database.
+lengths below. The figures in this section come from run 20's database;
+run 22, the release run, rebuilt it with the same MD5 sums and wrote views
+equal to run 20's.
 
 8.1 Views
 ---------

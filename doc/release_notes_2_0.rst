@@ -45,17 +45,21 @@ and clock figures.
 3 What was run
 ==============
 
-Runs 19 and 20 are recorded in ``runs/``. Run 19 placed the grade's first
+Runs 19 to 22 are recorded in ``runs/``. Run 19 placed the grade's first
 synthesis and found the three paths that the RTL patches address. Run 20
 built the patched grade to GDS in a development build folder, stage by
-stage, and gave SIGNOFF PASS on ``signoff/bps_1200.toml`` with 29 checks
-passed and every own check passing. The clean-checkout ``make signoff``
-that builds all three releases has not run, so release 2.0 is not yet
-signed off.
+stage. Run 21 rebuilt it in a clean clone to the same databases. Run 22,
+one ``make signoff`` of a clean clone of commit 19366bd, built all three
+releases and signed release 2.0 off: its grade databases equal run 20's,
+so the figures below hold for both runs.
 
 =======================================  ========================================================
 Run                                      Result
 =======================================  ========================================================
+``make signoff`` of a clean clone        exit 0 after 4 h 12 min; SIGNOFF PASS on ``bps_1200``
+(run 22)                                 with 29 passed, and on releases 1.0 and 1.1, which
+                                         rebuilt to their recorded MD5 sums; every own check,
+                                         hand-off check, proof and the LEF comparison passed
 ``signoff run`` on run 20's database     SIGNOFF PASS, 29 checks passed, 5 not applicable;
 (``--record``)                           setup +6.2 ps, hold +2.7 ps, IR drop 0.65% and 0.65%,
                                          56.9 mW in the workload
@@ -63,7 +67,7 @@ own checks on run 20's database          floorplan, SLVT 20.79%, stage spread 88
                                          24 at most, clock tree, scan shift, four-state reset
 ``scripts/compare_lef.py``               the grade's LEF against release 1.1's: equal outline,
                                          218 pins in the same order, equal pin shapes
-``signoff run --release`` on the same     SIGNOFF PASS, 30 checks passed, the record check with
+``signoff run --release`` on the same    SIGNOFF PASS, 30 checks passed, the record check with
 database                                 the rows of the run above
 ``make grade-proof``                     both changed modules equal to release 1.1's
 ``make ci`` on a clean clone             passed in 16 minutes

@@ -36,6 +36,9 @@ run18  3       release 1.1          17.2        0          4.2         0        
 run19  3       grade, clock tree    -37.5       -2,573     n/a         n/a        n/a    n/a
 run20  3       grade, sign-off      6.2         0          2.7         0          0      9,605
 run21  3       grade, routed clone  n/a         n/a        n/a         0          n/a    n/a
+run22  3       release 1.0          17.2        0          4.2         0          0      9,725
+run22  3       release 1.1          17.2        0          4.2         0          0      9,729
+run22  3       release 2.0          6.2         0          2.7         0          0      9,605
 =====  ======  ===================  ==========  =========  ==========  =========  =====  =========
 
 For runs 01 and 02, hold is the flow's fast-corner figure before any hold
@@ -92,3 +95,6 @@ on; it ran stage by stage in a development build folder, not as one
 ``make signoff``.
 Run 21 rebuilt the grade in a clean clone; its stage databases equal run
 20's, and its own figures were not read.
+Run 22 is one ``make signoff`` of a clean clone that built all three
+releases, as runs 14 and 18 did for the first two; its figures are
+sign-off's on each release's final database.

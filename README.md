@@ -9,33 +9,34 @@ SRAMs, built from hand-written SystemVerilog with OpenROAD-flow-scripts and
 the project's own Tcl hooks.
 
 Three releases stand in this repository. Release 1.0 is commit bef6e41,
-signed off at 1.125 GHz (run 14, repeated to the last digit by runs 16 and
-18). Release 1.1 adds a saturation flag to the first selection word (bit
+signed off at 1.125 GHz (run 14, repeated to the last digit by runs 16,
+18 and 22). Release 1.1 adds a saturation flag to the first selection word (bit
 34, port interface sections 4.1 and 5.1), made as an all-layer functional
 ECO on release 1.0's database (specification, section 17). It is commit
-76be49b, signed off in run 18, one `make signoff` of a clean clone. Release
+76be49b, signed off in run 18, one `make signoff` of a clean clone, and
+repeated by run 22. Release
 2.0 is the 1.2 GHz grade of release 1.1 (specification, section 18): the
 same function, cycle for cycle, built from RTL at 833 ps in the same
 outline and pins, with three small RTL patches, its own threshold-voltage
 plan and a changed power grid. `make` still rebuilds releases 1.0 and 1.1.
 
-Release 2.0 is **not signed off yet**. Run 20 built it stage by stage in a
-development build folder from commit b9265c2's flow inputs, and its
-sign-off configuration (`signoff/bps_1200.toml`) gave SIGNOFF PASS with 29
-checks passed, with `signoff/pending` empty and every own check passing,
-and its `--release` run on that database, with the recorded rows, gave
-SIGNOFF PASS with 30 (`runs/run20_grade_route.rst`). Run 21 rebuilt the
-grade in a clean clone of commit a48342e, and every stage database through
-the routed and filled one equals run 20's
-(`runs/run21_grade_clean_clone.rst`). The
-clean-checkout `make signoff` that rebuilds all three releases has not
-run. The grade's figures below come from run 20. Release notes are in
-`doc/release_notes.rst` (1.0), `doc/release_notes_1_1.rst` and
+Release 2.0 is commit 19366bd, signed off in run 22, one `make signoff`
+of a clean clone that rebuilt all three releases
+(`runs/run22_release_2_0.rst`): SIGNOFF PASS on `signoff/bps_1200.toml`
+with 29 checks passed and `signoff/pending` empty, every own check and
+hand-off check passing, the proofs and the LEF comparison passing, and
+releases 1.0 and 1.1 rebuilt in the same run to their recorded MD5 sums
+with SIGNOFF PASS each. Run 20 had built the grade stage by stage in a
+development build folder (`runs/run20_grade_route.rst`); run 22's grade
+databases, the routed, the ECO and the final one, equal run 20's, so the
+grade's figures below are run 20's and run 22's alike. Release notes are
+in `doc/release_notes.rst` (1.0), `doc/release_notes_1_1.rst` and
 `doc/release_notes_2_0.rst`.
 
 ![routed layout of release 2.0, cells coloured by unit](runs/layout_grade.png)
 
-The picture shows release 2.0's routed database (run 20). Each standard
+The picture shows release 2.0's routed database (run 20, the same
+database as run 22's). Each standard
 cell takes the colour of its unit: a cell that synthesis left without a
 unit name takes the unit of the registers that it drives. Clock-tree
 buffers and repair and hold buffers have colours of their own, and the
@@ -47,9 +48,10 @@ The table lists each target of the specification against the measured
 figure of each release. Where the grade's limit differs, both are given.
 Sign-off figures use the parasitics that sign-off extracts, and the own
 checks read the same files. Release 1.0's figures come from run 14,
-release 1.1's from run 18 and release 2.0's from run 20.
+release 1.1's from run 18 and release 2.0's from run 20; run 22 repeated
+all three to the last digit.
 
-| Target | Limit (1.0, 1.1 / 2.0) | Release 1.0 (run14) | Release 1.1 (run18) | Release 2.0 (run20) |
+| Target | Limit (1.0, 1.1 / 2.0) | Release 1.0 (run14) | Release 1.1 (run18) | Release 2.0 (run20, run22) |
 |---|---|---|---|---|
 | Core clock, setup, every mode and corner | 888 / 833 ps, no negative slack | +17.2 ps (func, SS) | +17.2 ps (func, SS) | +6.2 ps (func, SS) |
 | Hold, every mode and corner | no negative slack | +4.2 ps (FF) | +4.2 ps (FF) | +2.7 ps (FF) |
@@ -83,7 +85,7 @@ Release 1.1's own goals, from specification section 17.3:
 
 Release 2.0's own goals, from specification section 18:
 
-| Goal | Bound | Release 2.0 (run20) |
+| Goal | Bound | Release 2.0 (run20, run22) |
 |---|---|---|
 | Ports, pins, pin order, outline | release 1.1's | unchanged (sign-off `frozen` against release 1.1's database) |
 | LEF outline, pins, pin order, supply pins | release 1.1's | equal (`scripts/compare_lef.py`, seen to fail on a moved pin) |
@@ -92,34 +94,45 @@ Release 2.0's own goals, from specification section 18:
 ## Status
 
 Closed:
+- Release 2.0, signed off in run 22 (`runs/run22_release_2_0.rst`): one
+  `make signoff` of a clean clone of commit 19366bd, which exited 0 after
+  4 h 12 min. It gave SIGNOFF PASS on `bps` (27 passed), `bps_flag` (29)
+  and `bps_1200` (29), every own check and hand-off check of the three
+  releases, both proofs and the LEF comparison, and `signoff run
+  --release` on the grade then gave SIGNOFF PASS with the recorded rows.
+  Releases 1.0 and 1.1 rebuilt to their recorded MD5 sums, so the grade's
+  guarded changes to shared scripts (`constraints/bps.sdc`,
+  `flow/scripts/floorplan.tcl`, `pins.tcl`, `pdn.tcl`) leave them as they
+  were. The grade's final database has run 20's MD5 sums.
+- G1: no two detailed routes overlapped in run 22; each whole-die route
+  took 46 to 48 minutes at about 25.5 GB, each incremental ECO route 13
+  minutes at 26.3 to 27.5 GB, and the machine's used memory peaked at
+  31.4 GB.
 - Release 2.0 design: the three RTL patches (`grade/`), each reviewed once
   (review rows C1 to C3), the locked bench passing on the grade's RTL and,
   through gate simulation, on its synthesis and final netlist, mutants and
   coverage of the grade's RTL, the proofs, the threshold-voltage plan, the
   pin table and outline, the channel straps (G3), its flow configuration,
   sign-off configuration and ECO stage, and `make signoff`'s order (G1).
-- Release 2.0 results in run 20: SIGNOFF PASS on `bps_1200` and on its
-  `--release` run, every own check, the LEF comparison, the grade's rows of
-  `runs/signoff.csv`, its hand-off views, stage slack table and clone list,
-  and the layout picture.
-- Hand-off: each timing model now carries its outputs' earliest delays in a
-  second library per corner (integration notes, section 1.3), regenerated
-  for release 1.1 from run 18's database.
+- Hand-off: each timing model carries its outputs' earliest delays in a
+  second library per corner (integration notes, section 1.3); run 22
+  regenerated release 1.1's and the grade's views with them.
 - Release 1.1's clock-slew rise traced to the leaf net of the new search
   flag (run 18 record).
 - Release 1.1 and release 1.0, as in their records.
 
-Open:
-- The clean-checkout `make signoff` of all three releases has not run. It
-  is the run that signs release 2.0 off, confirms that releases 1.0 and
-  1.1 still rebuild to their final MD5 sums after this release's guarded
-  changes to shared scripts (`constraints/bps.sdc`,
-  `flow/scripts/floorplan.tcl`, `pins.tcl`, `pdn.tcl`; release 1.0's
-  stage databases through detailed placement already equal run 18's), and
-  records each route's time and peak memory for G1. It should take about
-  five hours.
+Open: nothing that the statement of work or the plan asks for. The weak
+points below stand.
 
 Weak points, not misses:
+- In run 22, release 1.0's sign-off ran before the lock had been placed
+  beside the clone, so its `lock` check read not applicable; `signoff run
+  signoff/bps.toml --only lock` in the same clone then passed, and the
+  other two releases' sign-off ran with the lock.
+- Release 1.0's global-route database (`5_1_grt.odb`) is 108 bytes
+  shorter in run 22 than in run 18, with equal instances, placement, nets,
+  route guides and non-default rules; what differs was not found. The
+  routed and final databases are equal.
 - The grade's setup margin is +6.2 ps and its hold margin +2.7 ps. The
   routed database read -8.85 ps at `accumulator.s1_operand_i_q[1]` (the
   vector register's operand select), and the ECO stage closed it by
