@@ -39,9 +39,14 @@ A beat is transferred at a rising edge at which both ``srs_valid`` and
 ``srs_ready`` are high, and a word at an edge at which both ``rsp_valid``
 and ``rsp_ready`` are high. ``srs_ready`` and ``rsp_valid`` come straight
 from registers, qualified by the registered reset. The block may hold
-``srs_ready`` low in any cycle, and it sustains at least one beat every two
-cycles while it has room. ``rsp_data`` holds steady while ``rsp_valid`` is
-high and ``rsp_ready`` is low.
+``srs_ready`` low in any cycle. While it has room, it takes at least one
+beat every two cycles, and the beat after a configuration read header at
+the third edge after it at the earliest. The data beats of a vector that is
+not dropped at its header (section 2.4) have room while the input buffer
+has a free slot, and the beat after a configuration read once the read has
+its credit (section 4.4). Every other beat has room.
+``rsp_data`` holds steady while ``rsp_valid`` is high and ``rsp_ready`` is
+low.
 
 2 Packets
 =========
