@@ -44,9 +44,11 @@ beat every two cycles, and the beat after a configuration read header at
 the third edge after it at the earliest. The data beats of a vector that is
 not dropped at its header (section 2.4) have room while the input buffer
 has a free slot, and the beat after a configuration read once the read has
-its credit (section 4.4). Every other beat has room.
-``rsp_data`` holds steady while ``rsp_valid`` is high and ``rsp_ready`` is
-low.
+its credit (section 4.4). Every other beat has room. Only transferred
+beats count, so the host may lower ``srs_valid`` or change ``srs_data`` and
+``srs_last`` before a beat is transferred. ``rsp_data`` holds steady while
+``rsp_valid`` is high and ``rsp_ready`` is low, and ``rsp_valid`` stays high
+until the word is transferred, except at a reset (section 6).
 
 2 Packets
 =========
