@@ -120,7 +120,10 @@ E8     configuration write to a read-only or unknown address
 
 A vector is checked for E5 to E7 against the user state left by the
 packets before it, and only a vector that is not malformed changes that
-state. A configuration read of an unknown address is not dropped: it
+state. E5 to E7 are judged at the vector's header, so the beats of such a
+vector are taken while the input buffer is full. The data beats of a vector
+that turns out to be E2 or E3 wait for a free slot like those of a good
+vector. A configuration read of an unknown address is not dropped: it
 returns a response with the error flag set and a data field of zero, and
 also adds one to ``ERROR_COUNT``.
 
