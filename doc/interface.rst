@@ -219,9 +219,14 @@ The output queue has four entries. A selection takes one entry for both of
 its words, and a read response one entry. Searches and reads take an entry
 from one credit count when they start, a search winning a tie in the same
 cycle, and the entry returns when its last word leaves. A search that has
-started therefore never waits for an entry. A read that finds no credit
-holds ``srs_ready`` low until one returns, and no later beat is accepted
-before it.
+started therefore never waits for an entry. A read takes its credit at the
+second edge after its header is transferred. A read that finds no credit
+holds ``srs_ready`` low from just after its header is transferred until a
+credit returns, and no later beat is accepted before it.
+
+Input therefore waits on the results port: a read waits for a credit, and
+vector beats stop once the input buffer and both contexts are full. The host
+must take words on ``rsp_data`` without waiting for ``srs_ready``.
 
 5 Selection arithmetic
 ======================
