@@ -289,7 +289,9 @@ is reset at the next edge E1, and ``srs_ready`` and ``rsp_valid`` are low
 from just after E0. A transfer at E0 itself completes normally and is then
 discarded by the reset. ``srs_ready`` and ``rsp_valid`` stay low until at
 least one full cycle after the first edge at which ``rst_n`` is sampled high
-again.
+again. With Er the first edge at which ``rst_n`` is sampled high again,
+``srs_ready`` is high from just after Er + 1, so the first beat after a
+reset can be taken at Er + 2.
 
 The minimum reset is one cycle: ``rst_n`` low at one rising edge. A reset
 clears every queue, the user state, the registers and the counters, and
