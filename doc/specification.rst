@@ -158,12 +158,11 @@ never exceeds 15, and fits 4 bits. The noise register is 16 bits wide, so
 n' = n >> e is at most 2^16 - 1 at every exponent and the lane operands stay
 exact without saturation.
 
-The 17-bit saturation of a correlation part is reached only on the positive
-side. Rounding half up can lift a part one above the larger of its two
-powers, for example a real part of 65,536 at e = 0 with both powers at
-65,535, and the saturated part is then 65,535. Below zero rounding only
-gives magnitude away, so a part never falls under -2^16 and the negative
-clamp is never reached by any input.
+Rounding half up can carry a correlation part a few units beyond its powers
+on either side, so both 17-bit clamps can be reached. A real part of 65,536
+at e = 0 with both powers at 65,535 saturates to 65,535, and a real part of
+-(2^(16+e) + 1) with both powers at 2^(16+e) - 1 gives -2^16 - 1 after the
+shift by e and saturates to -2^16.
 
 The operands n' + p_i' and n' + p_j' are at most 2 x (2^16 - 1) = 131,070,
 which needs 17 bits unsigned. Their product is at most 131,070^2 =
