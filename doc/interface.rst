@@ -306,8 +306,8 @@ The port-visible search latency is the number of clock cycles from the edge
 at which the last beat of a single-vector user is accepted, with the block
 idle and ``rsp_ready`` held high, to the first edge at which ``rsp_valid``
 is high with that user's first selection word. Its value is 737 cycles at
-LANES = 3 (the Ozona-BPS specification, section 7.1, gives the breakdown),
-and it includes the 11-cycle bound from a correlation word's read address to the best-pair
+LANES = 3, 695 at LANES = 4, 671 at LANES = 5 and 654 at LANES = 6 (the
+Ozona-BPS specification, section 7.1, gives the breakdown), and it includes the 11-cycle bound from a correlation word's read address to the best-pair
 register.
 
 The sustained rate is one vector per 528 cycles, with ``srs_valid`` and

@@ -288,10 +288,12 @@ total                                                                        737
 ===========================================================================  ======
 
 At LANES = 4 the pair aligner is left out, the prologue takes 5 cycles, the
-addresses 123 and the last stage 7, which gives 695 cycles. The bound of 11
-cycles from a correlation word's address to the best-pair register holds
-with 3 cycles to spare at LANES = 3, 5 and 6, where the pair aligner adds
-one register stage, and with 4 at LANES = 4.
+addresses 123 and the last stage 7, which gives 695 cycles. At LANES = 5 and
+6 the pair aligner stays, the prologue takes 4 cycles and the last stage 8,
+as at LANES = 3, and the addresses take 99 and 82 cycles, which gives 671
+and 654 cycles. The bound of 11 cycles from a correlation word's address to
+the best-pair register holds with 3 cycles to spare at LANES = 3, 5 and 6,
+where the pair aligner adds one register stage, and with 4 at LANES = 4.
 
 7.2 Stage balance
 -----------------
